@@ -1,0 +1,194 @@
+Pinios-CPR interface
+====================
+
+This is what is seen at the block's ports and through its ring registers. The arithmetic behind the output samples
+is in the specification (specification.rst); the reference model is bit-exact with both.
+
+Ports
+-----
+
+=====================  =====  =====  ========  ===========  =============================================
+port                   dir    width  edge      clock        notes
+=====================  =====  =====  ========  ===========  =============================================
+``clk``                in     1      west                   core clock, 1.125 GHz
+``rst_n``              in     1      west                   core reset, asserted low, asynchronous assert
+``ring_clk``           in     1      west                   ring clock, 200 MHz, asynchronous to ``clk``
+``ring_rst_n``         in     1      west                   ring reset, asserted low, asynchronous assert
+``scan_en``            in     1      west                   0 in ``func``, 1 in ``shift``
+``in_valid``           in     1      west      ``clk``
+``in_data``            in     40     west      ``clk``      lane l is bits ``[20l+19:20l]``, I in the low 10
+``in_ready``           out    1      west      ``clk``      from a register
+``out_valid``          out    1      east      ``clk``      from a register; no ready
+``out_data``           out    48     east      ``clk``      lane l is bits ``[24l+23:24l]``, I in the low 12
+``ring_in_valid``      in     1      north     ``ring_clk``
+``ring_in_data``       in     8      north     ``ring_clk``
+``ring_out_valid``     out    1      south     ``ring_clk``  from a register
+``ring_out_data``      out    8      south     ``ring_clk``  from a register
+``scan_in``            in     8      north     shift clock
+``scan_out``           out    8      south     shift clock  low in the RTL; chains are inserted in layout
+=====================  =====  =====  ========  ===========  =============================================
+
+Samples are 10-bit two's complement I and Q in, 12-bit out. Lane 0 carries the earlier sample of a beat.
+
+Sample input
+------------
+
+A beat is accepted in a cycle where ``in_valid`` and ``in_ready`` are both high. ``in_ready`` is low
+
+* while the core reset is active (the pin or the two ``clk`` edges after it rises);
+* after a core reset, until the core has loaded its configuration from the ring (about 25 ``clk`` cycles while the
+  ring runs; the core waits for as long as the ring is held in reset);
+* in a cycle that would make four accepted beats in four consecutive cycles (the rate rule).
+
+So a sender that offers a beat every cycle is accepted three cycles in four, and at full rate the accepted pattern
+repeats every four cycles. A beat offered while ``in_ready`` is low because of the rate rule sets the
+``rate_refused`` status flag. The sender may drop ``in_valid`` at any time; the block never needs a gap.
+
+Sample output
+-------------
+
+``out_valid`` is high for one cycle for each beat of corrected samples. Every accepted input sample leaves exactly once,
+in order, with the same lane and position within its beat. ``out_valid`` never rises in four consecutive cycles.
+
+The latency of a beat is the number of ``clk`` cycles from the edge that accepted it to the edge after which
+``out_valid`` presents it. It is a fixed ``L`` (see Measured latency in the specification) for every beat while the
+input runs at full rate, and never less than ``L`` otherwise. The output of a block depends on the pilot phase of the
+block four blocks later, so a block leaves only once block ``n + 4`` has been accepted in full; when the input stops,
+the last four complete blocks and any partial block stay inside until it resumes.
+
+Output samples are ``sat(rnd(y, 2), 12)`` of the inverse transform: the input sample at twice its scale, rotated by
+the block's correction.
+
+Ring
+----
+
+The ring is a byte-wide chain on ``ring_clk`` through all sixteen sites. Each node forwards every byte one
+``ring_clk`` cycle later, straight from a register, and acts on packets addressed to it.
+
+A packet is one unbroken run of cycles with ``ring_in_valid`` high, followed by at least one cycle with it low. A
+well-formed packet has exactly three bytes:
+
+========  ==========================================================================================
+byte      contents
+========  ==========================================================================================
+0         header: bit 7 write (1) or read (0), bit 6 done, bits 5:0 hop count
+1         register address
+2         data: the value to write, or for a read a byte that the target replaces with the register
+========  ==========================================================================================
+
+A node that receives a header with done clear and hop count 0 is the target: it sets done and, for a read, puts the
+register's value into byte 2 as it forwards it. A node that receives done clear and a nonzero hop count forwards the
+packet with the hop count less one. A packet with done set passes unchanged. So the first site below the controller
+is hop 0 and the controller sees every packet come back with done set once it has been served.
+
+A write is applied in the cycle after the packet ends, and only to a packet of exactly three bytes. A packet of any
+other length is forwarded but changes no register at any node. Reads have no side effect except the phase snapshot
+below.
+
+After a ring reset, and after it ends, a node ignores and drops incoming bytes until it has seen ``ring_in_valid`` low
+for a cycle, so that it never takes the middle of a packet for a header. While the node is in reset its
+``ring_out_valid`` is low, so a packet that it cut off reaches the next node short and is discarded there.
+
+Registers
+~~~~~~~~~
+
+=======  =================  ======  ========  ==============================================================
+address  name               access  reset     contents
+=======  =================  ======  ========  ==============================================================
+0x00     ``PILOT_A``        rw      12        bits 5:0: pilot bin of subcarrier A
+0x01     ``PILOT_B``        rw      52        bits 5:0: pilot bin of subcarrier B
+0x02     ``CONTROL``        rw      0x08      bits 3:0: LMS step; bit 4: bypass
+0x03     ``STATUS``         rw1c    0         sticky flags (below); writing 1 clears a flag
+0x04     ``PHASE_LO``       ro      0         bits 7:0 of the latest smoothed phase; a read snapshots bits 15:8
+0x05     ``PHASE_HI``       ro      0         bits 15:8 of the phase, as snapshotted by the last ``PHASE_LO`` read
+0x06     ``ID``             ro      0xC5      block identifier
+0x08     ``APPLIED_A``      ro      0         pilot bin A that the core applies, as last reported by the core
+0x09     ``APPLIED_B``      ro      0         pilot bin B that the core applies
+0x0A     ``APPLIED_CTRL``   ro      0         step and bypass that the core applies
+=======  =================  ======  ========  ==============================================================
+
+Other addresses read 0 and ignore writes. Unused bits read 0.
+
+``STATUS`` flags: bit 0 ``rate_refused``, bit 1 FFT saturation, bit 2 rotator saturation, bit 3 IFFT saturation,
+bit 4 output saturation, bit 5 LMS weight saturation. A flag is set when the core reports the event and stays set
+until it is cleared by a write. On legal input no saturation flag is ever set.
+
+Configuration handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``PILOT_A``, ``PILOT_B`` or ``CONTROL`` changes the ring's register at once and marks the configuration
+dirty. The ring transfers all three to the core as one held word with a four-phase handshake:
+
+#. With its request low, the core's acknowledge (synchronised) low and the configuration dirty or the core's
+   configuration-needed level (synchronised) high, the ring copies the registers into the held word, clears dirty and
+   raises the request.
+#. The core, seeing the synchronised request high and its acknowledge low, loads the held word into its applied
+   configuration, clears configuration-needed and raises the acknowledge.
+#. The ring, seeing the acknowledge high, lowers the request; the core, seeing the request low, lowers the
+   acknowledge.
+
+The held word changes only while both request and acknowledge are low, so the core never loads a word that is moving.
+Each block takes the applied configuration at the block boundary, the cycle in which it is handed to the transform,
+so a new configuration takes effect at the next block boundary after the load. Several writes can reach the core in
+one transfer or in several, so a block may see some of them and not others; the order in which they reach the core is
+the order of the writes.
+
+Status handshake
+~~~~~~~~~~~~~~~~
+
+The core sends the latest smoothed phase, the flags raised since its last report and its applied configuration the
+same way, in the other direction. It captures a new held word whenever its request and the synchronised acknowledge
+are low, and clears its own flag accumulators as it captures them. The ring ORs the flags into ``STATUS`` and
+replaces ``PHASE`` and ``APPLIED_*``. After a core reset the core waits 32 ``clk`` cycles before its first capture, so
+that a request cut short by the reset has been seen low by the ring before the held word moves.
+
+Resets
+------
+
+Either reset may be asserted at any time, for any length, while the other domain runs.
+
+=========================  ========================================================================================
+event                      what is seen
+=========================  ========================================================================================
+core reset alone           ``in_ready`` and ``out_valid`` go low; every block in flight is dropped; the core's
+                           applied configuration returns to the reset values and its configuration-needed level
+                           rises. The ring answers with a transfer of its current registers, which the core loads
+                           before ``in_ready`` rises, so the first block after the reset uses the ring's current
+                           configuration. The ring's registers and ``STATUS`` are untouched.
+ring reset alone           ``ring_out_valid`` goes low and incoming bytes are dropped; the ring registers return to
+                           their reset values and are marked dirty. When the ring leaves reset it waits for the
+                           core's acknowledge to be low and then transfers the reset values, so the core returns
+                           to the default configuration at its next block boundary. The sample stream is not
+                           interrupted.
+both                       as each alone; the core waits for the ring's first transfer before accepting samples.
+=========================  ========================================================================================
+
+No port accepts a transfer while the logic behind it is in reset: ``in_ready`` is low during a core reset and the
+ring drops its input during a ring reset. A beat offered in the first cycle after ``rst_n`` rises is held by the
+sender until ``in_ready`` rises, and is then accepted once. A packet that starts in the first cycle after
+``ring_rst_n`` rises is dropped whole, and the next packet after an idle cycle is served.
+
+Collisions
+----------
+
+=========================================================  ============================================================
+requests that meet                                         outcome
+=========================================================  ============================================================
+ring write to a configuration register while a transfer    the transfer carries the old word; the write stays dirty
+is in flight                                               and goes in the next transfer
+core status report while the ring reads ``PHASE_LO``       the read returns the value before or after the report,
+                                                           whichever the ring register holds in the read's data cycle;
+                                                           ``PHASE_HI`` then matches it
+ring write of 1 to a ``STATUS`` flag in the cycle that a   the report wins: the flag stays set
+report sets it
+configuration load while a block is in flight              the block keeps the configuration that it took at its
+                                                           boundary; only later blocks see the new one
+pilot-bin change                                           the first block with the new bins restarts the unwrap and
+                                                           the smoother's generation (see the specification)
+SRAM read and write in one cycle                           never to one address; the bench asserts it
+block ``n + 8`` write against block ``n`` read              block ``n`` is always read first, at every rate
+core reset during a configuration transfer                 the core forgets the load; the ring completes the handshake
+                                                           when the acknowledge falls and then re-sends
+ring reset during a configuration transfer                 the request falls; the core lowers its acknowledge and
+                                                           keeps its applied configuration until the ring re-sends
+=========================================================  ============================================================
