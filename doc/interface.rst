@@ -82,8 +82,9 @@ packet with the hop count less one. A packet with done set passes unchanged. So 
 is hop 0 and the controller sees every packet come back with done set once it has been served.
 
 A write is applied in the cycle after the packet ends, and only to a packet of exactly three bytes. A packet of any
-other length is forwarded but changes no register at any node. Reads have no side effect except the phase snapshot
-below.
+other length is forwarded but writes no register at any node. A read has no side effect except the phase snapshot
+below, which is taken as the data byte passes, so a ``PHASE_LO`` read in a packet that turns out longer still takes
+it.
 
 After a ring reset, and after it ends, a node ignores and drops incoming bytes until it has seen ``ring_in_valid`` low
 for a cycle, so that it never takes the middle of a packet for a header. While the node is in reset its
@@ -111,7 +112,8 @@ Other addresses read 0 and ignore writes. Unused bits read 0.
 
 ``STATUS`` flags: bit 0 ``rate_refused``, bit 1 FFT saturation, bit 2 rotator saturation, bit 3 IFFT saturation,
 bit 4 output saturation, bit 5 LMS weight saturation. A flag is set when the core reports the event and stays set
-until it is cleared by a write. On legal input no saturation flag is ever set.
+until it is cleared by a write. On legal input the transforms, the rotator and the output never saturate. The LMS
+flag can be set on legal input, when a large step meets noisy pilots and a weight reaches its 18-bit limit.
 
 Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -46,8 +46,9 @@ e      0     1     2     3     4     5     6     7     8     9     10    11    1
 C[e]   1024  1019  1004  980   946   903   851   792   724   650   569   483   392   297   200   100   0
 =====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
-and every other entry follows by symmetry (``C[e] = C[64-e]``, ``C[32-e] = -C[e]``, ``S[e] = -C[16-e]`` for
-``e`` from 0 to 16 and ``S[64-e] = -S[e]``), which is exact because the rounding is odd-symmetric.
+and every other entry follows by symmetry (``C[64-e] = C[e]``, ``C[32-e] = -C[e]``, ``S[e] = -C[16-e]`` for
+``e`` from 0 to 16, ``S[32-e] = S[e]`` and ``S[64-e] = -S[e]``), which is exact because the rounding is
+odd-symmetric.
 
 Overlap-save blocks
 -------------------
