@@ -1,35 +1,65 @@
 {
   "top": "pinios_cpr",
   "files": [
-    "rtl/cpr_sync.v",
-    "rtl/cpr_reset_sync.v",
-    "rtl/cpr_clock_gate.v",
-    "rtl/cpr_sram_2p64x64.v",
-    "rtl/pinios_cpr.v"
+    "rtl/*.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pinios_cpr_tb",
-    "files": ["tb/pinios_cpr_tb.sv"],
+    "files": [
+      "tb/pinios_cpr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cpr_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pinios_cpr.func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pinios_cpr.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": [
-    "Joint Timing Synchronization and Matched Filtering in Frequency Domain",
-    "Symbol Timing Synchronization for All-Digital Receiver"
-  ]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Joint Timing Synchronization and Matched Filtering in Frequency Domain",
+      "Symbol Timing Synchronization for All-Digital Receiver"
+    ]
+  }
 }
