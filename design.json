@@ -39,7 +39,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate_phases",
+      "+test=irregular +seed=1",
+      "+test=irregular +seed=2",
+      "+test=bypass",
+      "+test=ring_traffic",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=review_cases",
+      "+test=pilot_change",
+      "+test=lms"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, before design work, and a second time later from
+the same two documents. Each row below is a fault that a reviewer showed with a worked case. The fix is in the
+specification, the RTL and the reference model; the last column names the test or run that covers it. Model tests
+are in the reference model's test file, testbench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Corner-valued inputs at positions 8, 24, 40 and 56 give 2046+2046j after the first butterfly and 2,893
+       after the 45 degree twiddle, beyond a 12-bit stage. A full bin reaches 46,341 and needs 17 bits.
+     - high
+     - Stages carry 13, 15 and 17 bits and the last rounds by 1/2 into 16 bits, with saturation and a sticky flag at
+       every narrowing.
+     - model tests ``test_corner_input_stays_within_16_bits`` and ``test_forward_transform_matches_dft``; bench run
+       ``review_cases`` on case ``corner`` (bit-exact, no saturation flag in ``STATUS``)
+   * - 2
+     - With 1/64 in the inverse, a DC input of 511 leaves as 32 after rounding to 12 bits.
+     - high
+     - The inverse scales by 1/16 in all, so the output is twice the input with one fraction bit.
+     - model test ``test_bypass_output_is_twice_the_input``; bench run ``bypass`` on cases ``full_rate_bypass`` and
+       ``bypass_signals``
+   * - 3
+     - Blocks start 48 samples apart, so a pilot on bin 5 ramps by a quarter turn a block and bin 6 sits on the
+       unwrap's tie.
+     - high
+     - The pilot unit removes ``(3km mod 4)`` quarter turns before the unwrap.
+     - model test ``test_pilots_off_multiples_of_four_give_a_steady_phase``; bench run ``review_cases`` on cases
+       ``hop`` (bins 5 and 6) and ``hop7`` (bins 7 and 57)
+   * - 4
+     - Block ``m + 8`` overwrites block ``m`` from cycle ``T + 297``, so the pilot-to-read path has about 35 cycles of
+       slack; at four lanes every block is overwritten before it is read.
+     - high at four lanes, medium at two
+     - The latency table carries the buffer bound ``P + S + R < 128`` with the real stage counts. Four lanes are
+       refused at elaboration with the reason in the specification.
+     - RTL assertions in the delay buffer (no read of a word after it was overwritten, no read and write of one
+       address in a cycle, blocks read in order), active in every bench run; the specification's measured latency
+       table
+   * - 5
+     - After an even number of toggle transfers a one-sided reset leaves request equal to acknowledge, so the core
+       runs on defaults while the ring reads back the written values.
+     - high
+     - Four-phase level handshake; the held word is not reset and moves only while request and acknowledge are low;
+       the ring re-sends after its reset and whenever the core's configuration-needed level is high.
+     - bench runs ``core_reset`` and ``ring_reset`` (after odd and even numbers of writes and in mid-transfer, in
+       mid-traffic, checked by ``APPLIED_*`` readback and by the output)
+   * - 6
+     - Block 0 after a core reset uses overlap samples, an unwrap reference and history taps that were never reset,
+       so the weights become unknown.
+     - high
+     - Overlap, unwrap state and history valid bits are reset; unused taps are left out; the LMS update waits for a
+       full window after the reset.
+     - bench run ``core_reset`` (bit-exact after a reset in mid-traffic); the four-state Icarus check
+       (``make xcheck``)
+   * - 7
+     - Scan and ring pass between abutted sites through pins with nothing between; at FF with 60 ps of skew the hold
+       slack is about -37 ps.
+     - high
+     - The receiving site takes a minimum input delay of -60 ps on ``ring_in_*`` and ``scan_in`` and pads them.
+     - sign-off timing in both modes at FF; not yet run on a routed layout
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Averaging two separately unwrapped pilots turns the output by half a turn after one pilot slips by a turn.
+     - high
+     - The pilots are combined through their wrapped difference from a reference ``d0`` taken at the first block,
+       then the combined phase is unwrapped.
+     - model test ``test_slip_of_one_pilot_gives_no_half_turn``; bench run ``review_cases`` on case ``slip``
+   * - 2
+     - Closed clock gates keep the synchronous reset from the transform's counters.
+     - high
+     - Every gate enable is forced on while the core reset is active, and the reset lasts two edges after the pin
+       rises.
+     - four-state Icarus check (``make xcheck``); bench run ``core_reset``
+   * - 3
+     - A short ring reset after an odd number of toggle transfers leaves request equal to acknowledge, so the core
+       keeps its old configuration while the ring reads defaults.
+     - high
+     - Four-phase handshake as in row 5 of the first review.
+     - bench run ``ring_reset``
+   * - 4
+     - A pilot-bin change mixes phases of two pilot pairs in the smoother and turns fifteen blocks by about 97
+       degrees.
+     - high
+     - Each block carries a generation tag; only taps of the same generation are used; the first block with new bins
+       restarts the unwrap and the LMS wait.
+     - model test ``test_pilot_change_gives_no_phase_error``; bench run ``pilot_change``
+   * - 5
+     - Leaving out invalid taps scales the phase down after every core reset (500 counts for a phase of 1600).
+     - high
+     - The smoothed phase is the block's own phase plus the weighted differences of the used taps.
+     - model test ``test_steady_phase_after_reset_is_not_scaled_down``; case ``startup``
+   * - 6
+     - Ring nodes cannot find the start of a packet after one site's ring reset.
+     - medium
+     - A packet is one unbroken run of valid bytes; after reset a node drops bytes until valid has been low; every
+       node ignores writes in packets of the wrong length.
+     - bench run ``ring_reset`` (a packet in the first cycle after reset is dropped whole) and ``ring_traffic``
+       (packets of two and four bytes change nothing)
