@@ -1,0 +1,38 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/pinios_cpr.toml
+CORES ?= 4
+
+.PHONY: all model test-model bench xcheck ci early signoff clean
+
+all: ci
+
+# REFERENCE MODEL
+model:
+	$(PYTHON) model/make_cases.py tests/cases
+
+test-model:
+	OMP_NUM_THREADS=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(CORES) --out build/signoff/bench
+
+xcheck:
+	sh scripts/run_xcheck.sh
+
+# LANDING CHECKS
+ci:
+	sh scripts/ci.sh
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(CORES) --out build/signoff/function
+
+ci-early: build/pinios_cpr/7_1_global.odb
+	$(SIGNOFF) run $(CONFIG) --early build/pinios_cpr/7_1_global.odb -j $(CORES) --out build/signoff/early
+
+-include flow/flow.mk
+-include flow/finish.mk
+
+clean:
+	rm -rf build/*
