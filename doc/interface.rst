@@ -7,26 +7,26 @@ is in the specification (specification.rst); the reference model is bit-exact wi
 Ports
 -----
 
-=====================  =====  =====  ========  ===========  =============================================
-port                   dir    width  edge      clock        notes
-=====================  =====  =====  ========  ===========  =============================================
-``clk``                in     1      west                   core clock, 1.125 GHz
-``rst_n``              in     1      west                   core reset, asserted low, asynchronous assert
-``ring_clk``           in     1      west                   ring clock, 200 MHz, asynchronous to ``clk``
-``ring_rst_n``         in     1      west                   ring reset, asserted low, asynchronous assert
-``scan_en``            in     1      west                   0 in ``func``, 1 in ``shift``
-``in_valid``           in     1      west      ``clk``
-``in_data``            in     40     west      ``clk``      lane l is bits ``[20l+19:20l]``, I in the low 10
-``in_ready``           out    1      west      ``clk``      from a register
-``out_valid``          out    1      east      ``clk``      from a register; no ready
-``out_data``           out    48     east      ``clk``      lane l is bits ``[24l+23:24l]``, I in the low 12
-``ring_in_valid``      in     1      north     ``ring_clk``
-``ring_in_data``       in     8      north     ``ring_clk``
-``ring_out_valid``     out    1      south     ``ring_clk``  from a register
-``ring_out_data``      out    8      south     ``ring_clk``  from a register
-``scan_in``            in     8      north     shift clock
-``scan_out``           out    8      south     shift clock  low in the RTL; chains are inserted in layout
-=====================  =====  =====  ========  ===========  =============================================
+==================  ===  =====  =====  ============  ================================================
+port                dir  width  edge   clock         notes
+==================  ===  =====  =====  ============  ================================================
+``clk``             in   1      west                 core clock, 1.125 GHz
+``rst_n``           in   1      west                 core reset, asserted low, asynchronous assert
+``ring_clk``        in   1      west                 ring clock, 200 MHz, asynchronous to ``clk``
+``ring_rst_n``      in   1      west                 ring reset, asserted low, asynchronous assert
+``scan_en``         in   1      west                 0 in ``func``, 1 in ``shift``
+``in_valid``        in   1      west   ``clk``
+``in_data``         in   40     west   ``clk``       lane l is bits ``[20l+19:20l]``, I in the low 10
+``in_ready``        out  1      west   ``clk``       from a register
+``out_valid``       out  1      east   ``clk``       from a register; no ready
+``out_data``        out  48     east   ``clk``       lane l is bits ``[24l+23:24l]``, I in the low 12
+``ring_in_valid``   in   1      north  ``ring_clk``
+``ring_in_data``    in   8      north  ``ring_clk``
+``ring_out_valid``  out  1      south  ``ring_clk``  from a register
+``ring_out_data``   out  8      south  ``ring_clk``  from a register
+``scan_in``         in   8      north  shift clock
+``scan_out``        out  8      south  shift clock   low in the RTL; chains are inserted in layout
+==================  ===  =====  =====  ============  ================================================
 
 Samples are 10-bit two's complement I and Q in, 12-bit out. Lane 0 carries the earlier sample of a beat.
 

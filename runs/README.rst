@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run of the flow or of a check that decided something. Slack is in ps at the slow corner (setup)
+and the fast corner (hold); a dash means the stage does not give the figure. The records beside this table hold the
+tool's lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis
+     - c662c2a
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,033 (112,083 cells)
+     - ``2026-12-21-first-synthesis.rst``
+   * - first placement
+     - c662c2a
+     - detailed placement
+     - +1.6
+     - 0
+     - -69.7 (ideal clocks)
+     - \-
+     - \-
+     - 15,863
+     - ``2026-12-21-first-placement.rst``
