@@ -119,28 +119,87 @@ module cpr_complex_multiply #(
   assign imag_rows[SUM_WIDTH*2*DIGITS +: SUM_WIDTH] = OFFSET | {imag_top, 10'd0};
 
   // CARRY-SAVE SUMS
+  // The tree is kept inside this module so that the empty and constant row bits fold away
+  // even when the flow keeps the hierarchy.
+  function integer next_count;
+    input integer count;
+    begin
+      next_count = (count / 3) * 2 + count % 3;
+    end
+  endfunction
+
+  function integer count_at;
+    input integer level;
+    integer step;
+    begin
+      count_at = ROWS;
+      for (step = 0; step < level; step = step + 1)
+        count_at = next_count(count_at);
+    end
+  endfunction
+
+  function integer level_count;
+    input integer count;
+    begin
+      level_count = 0;
+      while (count > 2) begin
+        count = next_count(count);
+        level_count = level_count + 1;
+      end
+    end
+  endfunction
+
+  localparam LEVELS = level_count(ROWS);
+  localparam SPAN   = SUM_WIDTH * ROWS;
+
   wire [SUM_WIDTH-1:0] real_sum;
   wire [SUM_WIDTH-1:0] real_carry;
   wire [SUM_WIDTH-1:0] imag_sum;
   wire [SUM_WIDTH-1:0] imag_carry;
 
-  cpr_csa_tree #(
-    .WIDTH (SUM_WIDTH),
-    .ROWS  (ROWS)
-  ) u_tree_real (
-    .rows  (real_rows),
-    .sum   (real_sum),
-    .carry (real_carry)
-  );
+  genvar part;
+  genvar level;
+  genvar group;
+  generate
+    for (part = 0; part < 2; part = part + 1) begin : trees
+      wire [SPAN*(LEVELS+1)-1:0] stage;
 
-  cpr_csa_tree #(
-    .WIDTH (SUM_WIDTH),
-    .ROWS  (ROWS)
-  ) u_tree_imag (
-    .rows  (imag_rows),
-    .sum   (imag_sum),
-    .carry (imag_carry)
-  );
+      assign stage[SPAN-1:0] = (part == 0) ? real_rows : imag_rows;
+
+      for (level = 0; level < LEVELS; level = level + 1) begin : reduce
+        localparam COUNT  = count_at(level);
+        localparam GROUPS = COUNT / 3;
+        localparam LEFT   = COUNT % 3;
+        localparam NEXT   = 2 * GROUPS + LEFT;
+        localparam BASE   = level * SPAN;
+        localparam TARGET = (level + 1) * SPAN;
+
+        for (group = 0; group < GROUPS; group = group + 1) begin : compress
+          wire [SUM_WIDTH-1:0] x = stage[BASE+(3*group)*SUM_WIDTH +: SUM_WIDTH];
+          wire [SUM_WIDTH-1:0] y = stage[BASE+(3*group+1)*SUM_WIDTH +: SUM_WIDTH];
+          wire [SUM_WIDTH-1:0] z = stage[BASE+(3*group+2)*SUM_WIDTH +: SUM_WIDTH];
+          wire [SUM_WIDTH-1:0] majority = (x & y) | (x & z) | (y & z);
+
+          assign stage[TARGET+(2*group)*SUM_WIDTH +: SUM_WIDTH] = x ^ y ^ z;
+          assign stage[TARGET+(2*group+1)*SUM_WIDTH +: SUM_WIDTH] = {majority[SUM_WIDTH-2:0], 1'b0};
+        end
+
+        for (group = 0; group < LEFT; group = group + 1) begin : pass
+          assign stage[TARGET+(2*GROUPS+group)*SUM_WIDTH +: SUM_WIDTH] = stage[BASE+(3*GROUPS+group)*SUM_WIDTH +: SUM_WIDTH];
+        end
+
+        assign stage[TARGET+NEXT*SUM_WIDTH +: (ROWS-NEXT)*SUM_WIDTH] = {((ROWS-NEXT)*SUM_WIDTH){1'b0}};
+      end
+
+      if (part == 0) begin : real_out
+        assign real_sum = stage[LEVELS*SPAN +: SUM_WIDTH];
+        assign real_carry = stage[LEVELS*SPAN+SUM_WIDTH +: SUM_WIDTH];
+      end else begin : imag_out
+        assign imag_sum = stage[LEVELS*SPAN +: SUM_WIDTH];
+        assign imag_carry = stage[LEVELS*SPAN+SUM_WIDTH +: SUM_WIDTH];
+      end
+    end
+  endgenerate
 
   reg [SUM_WIDTH-1:0] saved_real_sum;
   reg [SUM_WIDTH-1:0] saved_real_carry;

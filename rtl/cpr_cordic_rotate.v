@@ -1,66 +1,104 @@
-// Serial rotation CORDIC that turns a 12-bit phase into a 12-bit cosine and sine.
+// Pipelined rotation CORDIC that turns a 12-bit phase into a cosine and sine, one iteration a stage.
 module cpr_cordic_rotate (
   input  wire        clk,
+  input  wire        reset,
   input  wire        load,
   input  wire [11:0] angle,          // 4096 counts a turn
-  input  wire        iterate,
-  input  wire [3:0]  iteration,
+  output wire        done,
   output wire [1:0]  quadrant,
   output wire [18:0] cosine,         // before the quadrant, scaled by 16384
   output wire [18:0] sine
 );
 
-  reg signed [18:0] x;
-  reg signed [18:0] y;
-  reg signed [17:0] z;
-  reg        [1:0]  quadrant_held;
+  localparam LATENCY = 14;           // load to done
 
   // ARCTANGENT TABLE
-  reg [17:0] arctangent;
-  always @(*) begin
-    case (iteration)
-      4'd0:    arctangent = 18'd8192;
-      4'd1:    arctangent = 18'd4836;
-      4'd2:    arctangent = 18'd2555;
-      4'd3:    arctangent = 18'd1297;
-      4'd4:    arctangent = 18'd651;
-      4'd5:    arctangent = 18'd326;
-      4'd6:    arctangent = 18'd163;
-      4'd7:    arctangent = 18'd81;
-      4'd8:    arctangent = 18'd41;
-      4'd9:    arctangent = 18'd20;
-      4'd10:   arctangent = 18'd10;
-      4'd11:   arctangent = 18'd5;
-      4'd12:   arctangent = 18'd3;
-      default: arctangent = 18'd1;
-    endcase
-  end
+  localparam [14*18-1:0] ARCTANGENT = {
+    18'd1,   18'd3,   18'd5,   18'd10,   18'd20,   18'd41,   18'd81,
+    18'd163, 18'd326, 18'd651, 18'd1297, 18'd2555, 18'd4836, 18'd8192
+  };
 
-  wire signed [18:0] x_shifted = x >>> iteration;
-  wire signed [18:0] y_shifted = y >>> iteration;
+  // LOAD
+  reg               valid_load;
+  reg signed [17:0] z_load;
+  reg        [1:0]  quadrant_held;
 
-  // ITERATION
   always @(posedge clk) begin
-    if (load) begin
-      x <= 19'sd9949;
-      y <= 19'sd0;
-      z <= {4'd0, angle[9:0], 4'd0};
-      quadrant_held <= angle[11:10];
-    end else if (iterate) begin
-      if (!z[17]) begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - $signed(arctangent);
-      end else begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + $signed(arctangent);
-      end
+    if (reset) begin
+      valid_load <= 1'b0;
+    end else begin
+      valid_load <= load;
     end
   end
 
+  // The quadrant is held rather than piped, since a new phase comes at most once a block.
+  always @(posedge clk) begin
+    if (load) begin
+      z_load <= {4'd0, angle[9:0], 4'd0};
+      quadrant_held <= angle[11:10];
+    end
+  end
+
+  // ITERATIONS
+  wire               valid [0:14];
+  wire signed [18:0] x     [0:14];
+  wire signed [18:0] y     [0:14];
+  wire signed [17:0] z     [0:14];
+
+  assign valid[0] = valid_load;
+  assign x[0] = 19'sd9949;
+  assign y[0] = 19'sd0;
+  assign z[0] = z_load;
+
+  genvar i;
+  generate
+    for (i = 0; i < 14; i = i + 1) begin : iterations
+      wire signed [18:0] x_shifted = x[i] >>> i;
+      wire signed [18:0] y_shifted = y[i] >>> i;
+      wire signed [17:0] step = ARCTANGENT[18*i +: 18];
+
+      wire               up = !z[i][17];
+      wire signed [18:0] x_next = up ? x[i] - y_shifted : x[i] + y_shifted;
+      wire signed [18:0] y_next = up ? y[i] + x_shifted : y[i] - x_shifted;
+      wire signed [17:0] z_next = up ? z[i] - step : z[i] + step;
+
+      // Iteration 0 starts from constants and a non-negative angle, so it folds into the next stage.
+      if (i == 0) begin : folded
+        assign valid[1] = valid[0];
+        assign x[1] = x_next;
+        assign y[1] = y_next;
+        assign z[1] = z_next;
+      end else begin : registered
+        reg               valid_held;
+        reg signed [18:0] x_held;
+        reg signed [18:0] y_held;
+        reg signed [17:0] z_held;
+
+        always @(posedge clk) begin
+          if (reset) begin
+            valid_held <= 1'b0;
+          end else begin
+            valid_held <= valid[i];
+          end
+        end
+
+        always @(posedge clk) begin
+          x_held <= x_next;
+          y_held <= y_next;
+          z_held <= z_next;
+        end
+
+        assign valid[i+1] = valid_held;
+        assign x[i+1] = x_held;
+        assign y[i+1] = y_held;
+        assign z[i+1] = z_held;
+      end
+    end
+  endgenerate
+
+  assign done = valid[14];
   assign quadrant = quadrant_held;
-  assign cosine = x;
-  assign sine = y;
+  assign cosine = x[14];
+  assign sine = y[14];
 
 endmodule

@@ -1,69 +1,102 @@
-// Serial vectoring CORDIC that turns one 16-bit bin into its angle, one iteration a cycle.
+// Pipelined vectoring CORDIC that turns one 16-bit bin into its angle, one iteration a stage.
 module cpr_cordic_vector (
   input  wire        clk,
+  input  wire        reset,
   input  wire        load,
   input  wire [31:0] bin,            // {Q, I}
-  input  wire        iterate,
-  input  wire [3:0]  iteration,
+  output wire        done,
   output wire [17:0] angle           // 65,536 counts a turn
 );
 
-  reg signed [18:0] x;
-  reg signed [18:0] y;
-  reg signed [17:0] z;
+  localparam LATENCY = 15;           // load to done
 
+  // ARCTANGENT TABLE
+  localparam [14*18-1:0] ARCTANGENT = {
+    18'd1,   18'd3,   18'd5,   18'd10,   18'd20,   18'd41,   18'd81,
+    18'd163, 18'd326, 18'd651, 18'd1297, 18'd2555, 18'd4836, 18'd8192
+  };
+
+  // LOAD
   wire signed [18:0] in_i = {{3{bin[15]}}, bin[15:0]};
   wire signed [18:0] in_q = {{3{bin[31]}}, bin[31:16]};
 
-  // ARCTANGENT TABLE
-  reg [17:0] arctangent;
-  always @(*) begin
-    case (iteration)
-      4'd0:    arctangent = 18'd8192;
-      4'd1:    arctangent = 18'd4836;
-      4'd2:    arctangent = 18'd2555;
-      4'd3:    arctangent = 18'd1297;
-      4'd4:    arctangent = 18'd651;
-      4'd5:    arctangent = 18'd326;
-      4'd6:    arctangent = 18'd163;
-      4'd7:    arctangent = 18'd81;
-      4'd8:    arctangent = 18'd41;
-      4'd9:    arctangent = 18'd20;
-      4'd10:   arctangent = 18'd10;
-      4'd11:   arctangent = 18'd5;
-      4'd12:   arctangent = 18'd3;
-      default: arctangent = 18'd1;
-    endcase
+  reg               valid_load;
+  reg signed [18:0] x_load;
+  reg signed [18:0] y_load;
+  reg signed [17:0] z_load;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      valid_load <= 1'b0;
+    end else begin
+      valid_load <= load;
+    end
   end
 
-  wire signed [18:0] x_shifted = x >>> iteration;
-  wire signed [18:0] y_shifted = y >>> iteration;
-
-  // ITERATION
   always @(posedge clk) begin
     if (load) begin
       if (in_i[18]) begin
-        x <= -in_i;
-        y <= -in_q;
-        z <= 18'sd32768;
+        x_load <= -in_i;
+        y_load <= -in_q;
+        z_load <= 18'sd32768;
       end else begin
-        x <= in_i;
-        y <= in_q;
-        z <= 18'sd0;
-      end
-    end else if (iterate) begin
-      if (!y[18]) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + $signed(arctangent);
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - $signed(arctangent);
+        x_load <= in_i;
+        y_load <= in_q;
+        z_load <= 18'sd0;
       end
     end
   end
 
-  assign angle = z;
+  // ITERATIONS
+  wire               valid [0:14];
+  wire signed [18:0] x     [0:14];
+  wire signed [18:0] y     [0:14];
+  wire signed [17:0] z     [0:14];
+
+  assign valid[0] = valid_load;
+  assign x[0] = x_load;
+  assign y[0] = y_load;
+  assign z[0] = z_load;
+
+  genvar i;
+  generate
+    for (i = 0; i < 14; i = i + 1) begin : iterations
+      wire signed [18:0] x_shifted = x[i] >>> i;
+      wire signed [18:0] y_shifted = y[i] >>> i;
+      wire signed [17:0] step = ARCTANGENT[18*i +: 18];
+
+      wire               down = !y[i][18];
+      wire signed [18:0] x_next = down ? x[i] + y_shifted : x[i] - y_shifted;
+      wire signed [18:0] y_next = down ? y[i] - x_shifted : y[i] + x_shifted;
+      wire signed [17:0] z_next = down ? z[i] + step : z[i] - step;
+
+      reg               valid_held;
+      reg signed [18:0] x_held;
+      reg signed [18:0] y_held;
+      reg signed [17:0] z_held;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          valid_held <= 1'b0;
+        end else begin
+          valid_held <= valid[i];
+        end
+      end
+
+      always @(posedge clk) begin
+        x_held <= x_next;
+        y_held <= y_next;
+        z_held <= z_next;
+      end
+
+      assign valid[i+1] = valid_held;
+      assign x[i+1] = x_held;
+      assign y[i+1] = y_held;
+      assign z[i+1] = z_held;
+    end
+  endgenerate
+
+  assign done = valid[14];
+  assign angle = z[14];
 
 endmodule

@@ -52,8 +52,8 @@ module cpr_dif_stage #(
   end
 
   // OUTPUT BEATS
-  // Out beat k loads its twiddle five cycles before it leaves, then passes the three
-  // multiply registers and the output register.
+  // Out beat k loads its twiddle exponent five cycles before it leaves, then passes the
+  // three multiply registers and the output register.
   reg        sequence_running;
   reg  [4:0] sequence_count;
   wire       sequence_trigger = in_valid & (in_beat == FIRST_LOAD);

@@ -29,7 +29,7 @@ module cpr_dit_stage #(
   localparam HALF_BITS   = (QUARTER == 16) ? 3 : 1;
 
   // MULTIPLY CONTROL
-  // The twiddle register is loaded one beat ahead, with exponent 0 for beat 0 while idle.
+  // The exponent register is loaded one beat ahead, with exponent 0 for beat 0 while idle.
   reg  [4:0] in_count;
   wire [4:0] in_beat = in_start ? 5'd0 : in_count;
   wire [4:0] next_beat = in_valid ? in_beat + 5'd1 : 5'd0;

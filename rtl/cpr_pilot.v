@@ -88,69 +88,49 @@ module cpr_pilot (
     end
   end
 
-  // CORDIC SCHEDULE
-  reg       iterating;
-  reg [3:0] iteration;
-  reg       angle_ready;
+  // CORDIC
+  // One pipeline serves both pilots. Bin A goes in on the last beat and bin B one cycle later, before the next
+  // block's first beat can overwrite bin_b.
+  reg         second_load;
+  reg         second_done;
+  wire        cordic_done;
+  wire [17:0] angle;
 
   always @(posedge clk) begin
     if (reset) begin
-      iterating <= 1'b0;
-      iteration <= 4'd0;
-      angle_ready <= 1'b0;
+      second_load <= 1'b0;
+      second_done <= 1'b0;
     end else begin
-      angle_ready <= iterating && iteration == 4'd13;
-      if (last_beat) begin
-        iterating <= 1'b1;
-        iteration <= 4'd0;
-      end else if (iterating) begin
-        iterating <= iteration != 4'd13;
-        iteration <= iteration + 4'd1;
-      end
+      second_load <= last_beat;
+      second_done <= cordic_done && !second_done;
     end
   end
 
-  wire [17:0] angle_a;
-  wire [17:0] angle_b;
-
-  cpr_cordic_vector u_cordic_a (
-    .clk       (clk),
-    .load      (last_beat),
-    .bin       (here_a ? lane_a : bin_a),
-    .iterate   (iterating),
-    .iteration (iteration),
-    .angle     (angle_a)
-  );
-
-  cpr_cordic_vector u_cordic_b (
-    .clk       (clk),
-    .load      (last_beat),
-    .bin       (here_b ? lane_b : bin_b),
-    .iterate   (iterating),
-    .iteration (iteration),
-    .angle     (angle_b)
+  cpr_cordic_vector u_cordic (
+    .clk   (clk),
+    .reset (reset),
+    .load  (last_beat || second_load),
+    .bin   (last_beat ? (here_a ? lane_a : bin_a) : bin_b),
+    .done  (cordic_done),
+    .angle (angle)
   );
 
   // ROUNDING AND HOP REMOVAL
-  wire [17:0] rounded_a = angle_a + 18'd8 - {17'd0, angle_a[17]};
-  wire [17:0] rounded_b = angle_b + 18'd8 - {17'd0, angle_b[17]};
+  // rnd(angle, 4) only carries into bit 4 from the low bits, so the carry enters the next adder as a single bit.
+  wire        angle_a_ready = cordic_done && !second_done;
+  wire        angle_b_ready = cordic_done && second_done;
+  wire [1:0]  hop = angle_b_ready ? hop_b : hop_a;
+  wire [11:0] phi_truncated = {angle[15:14] - hop, angle[13:4]};
+  wire [11:0] phi_carry = {11'd0, angle[3] && (!angle[17] || angle[2:0] != 3'd0)};
 
-  reg        valid_hop;
   reg [11:0] phi_a;
-  reg [11:0] phi_b;
+  reg [11:0] phi_a_offset;
+  reg [11:0] offset;                 // d0 of the current generation
 
   always @(posedge clk) begin
-    if (reset) begin
-      valid_hop <= 1'b0;
-    end else begin
-      valid_hop <= angle_ready;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (angle_ready) begin
-      phi_a <= {rounded_a[15:14] - hop_a, rounded_a[13:4]};
-      phi_b <= {rounded_b[15:14] - hop_b, rounded_b[13:4]};
+    if (angle_a_ready) begin
+      phi_a <= phi_truncated + phi_carry;
+      phi_a_offset <= phi_truncated + phi_carry + offset;
     end
   end
 
@@ -158,22 +138,19 @@ module cpr_pilot (
   reg        valid_delta;
   reg [11:0] difference;
   reg [11:0] delta;
-  reg [11:0] phi_a_delta;
-  reg [11:0] offset;                 // d0 of the current generation
 
   always @(posedge clk) begin
     if (reset) begin
       valid_delta <= 1'b0;
     end else begin
-      valid_delta <= valid_hop;
+      valid_delta <= angle_b_ready;
     end
   end
 
   always @(posedge clk) begin
-    if (valid_hop) begin
-      difference <= phi_b - phi_a;
-      delta <= phi_b - phi_a - offset;
-      phi_a_delta <= phi_a;
+    if (angle_b_ready) begin
+      difference <= phi_truncated + phi_carry - phi_a;
+      delta <= phi_truncated + phi_carry - phi_a_offset;
     end
   end
 
@@ -199,9 +176,9 @@ module cpr_pilot (
   always @(posedge clk) begin
     if (valid_delta) begin
       if (fresh_work) begin
-        common <= phi_a_delta;
+        common <= phi_a;
       end else begin
-        common <= phi_a_delta + half_delta + {11'd0, round_up};
+        common <= phi_a + half_delta + {11'd0, round_up};
       end
     end
   end

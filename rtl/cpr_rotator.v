@@ -18,33 +18,19 @@ module cpr_rotator (
 );
 
   // Cycles from smooth_valid to read_start, and from read_first to rot_start.
-  localparam LATENCY = 17;
+  localparam LATENCY = 13;
   localparam MULTIPLY_LATENCY = 4;
 
-  // CORDIC SCHEDULE
-  reg       iterating;
-  reg [3:0] iteration;
-  reg       quadrant_ready;
-  reg       rounding_ready;
-  reg       bypass;
-  reg [2:0] block;
+  // SCHEDULE
+  reg [LATENCY-1:0] start_line;
+  reg               bypass;
+  reg [2:0]         block;
 
   always @(posedge clk) begin
     if (reset) begin
-      iterating <= 1'b0;
-      iteration <= 4'd0;
-      quadrant_ready <= 1'b0;
-      rounding_ready <= 1'b0;
+      start_line <= {LATENCY{1'b0}};
     end else begin
-      quadrant_ready <= iterating && iteration == 4'd13;
-      rounding_ready <= quadrant_ready;
-      if (smooth_valid) begin
-        iterating <= 1'b1;
-        iteration <= 4'd0;
-      end else if (iterating) begin
-        iterating <= iteration != 4'd13;
-        iteration <= iteration + 4'd1;
-      end
+      start_line <= {start_line[LATENCY-2:0], smooth_valid};
     end
   end
 
@@ -55,87 +41,67 @@ module cpr_rotator (
     end
   end
 
+  // CORDIC
+  wire        cordic_done;
   wire [1:0]  quadrant;
   wire [18:0] cordic_x;
   wire [18:0] cordic_y;
 
   cpr_cordic_rotate u_cordic (
-    .clk       (clk),
-    .load      (smooth_valid),
-    .angle     (12'd0 - smooth_phase[11:0]),
-    .iterate   (iterating),
-    .iteration (iteration),
-    .quadrant  (quadrant),
-    .cosine    (cordic_x),
-    .sine      (cordic_y)
+    .clk      (clk),
+    .reset    (reset),
+    .load     (smooth_valid),
+    .angle    (12'd0 - smooth_phase[11:0]),
+    .done     (cordic_done),
+    .quadrant (quadrant),
+    .cosine   (cordic_x),
+    .sine     (cordic_y)
   );
 
-  // QUADRANT
-  reg [18:0] cosine_full;
-  reg [18:0] sine_full;
-
-  always @(posedge clk) begin
-    if (quadrant_ready) begin
-      case (quadrant)
-        2'd0: begin
-          cosine_full <= cordic_x;
-          sine_full <= cordic_y;
-        end
-        2'd1: begin
-          cosine_full <= 19'd0 - cordic_y;
-          sine_full <= cordic_x;
-        end
-        2'd2: begin
-          cosine_full <= 19'd0 - cordic_x;
-          sine_full <= 19'd0 - cordic_y;
-        end
-        default: begin
-          cosine_full <= cordic_y;
-          sine_full <= 19'd0 - cordic_x;
-        end
-      endcase
+  // QUADRANT AND ROUNDING
+  // A negated operand is rounded as its complement plus 9, which keeps the quadrant and the rounding in one adder.
+  function [12:0] round_correction;  // {saturating, value}
+    input [18:0] operand;
+    input        negate;
+    reg          below_zero;
+    reg   [18:0] with_half;
+    reg   [14:0] rounded;
+    begin
+      below_zero = negate ? !operand[18] && operand != 19'd0 : operand[18];
+      with_half = (negate ? ~operand : operand) + (negate ? 19'd9 : 19'd8) - {18'd0, below_zero};
+      rounded = with_half[18:4];
+      if (!rounded[14] && rounded[13:11] != 3'b000) begin
+        round_correction = {1'b1, 12'h7ff};
+      end else if (rounded[14] && rounded[13:11] != 3'b111) begin
+        round_correction = {1'b1, 12'h800};
+      end else begin
+        round_correction = {1'b0, rounded[11:0]};
+      end
     end
-  end
+  endfunction
+
+  wire [12:0] cosine_rounded = round_correction(quadrant[0] ? cordic_y : cordic_x, quadrant[1] ^ quadrant[0]);
+  wire [12:0] sine_rounded = round_correction(quadrant[0] ? cordic_x : cordic_y, quadrant[1]);
 
   // CORRECTION
-  wire [11:0] cosine_rounded;
-  wire [11:0] sine_rounded;
-  wire        cosine_saturating;
-  wire        sine_saturating;
-
-  cpr_round_tie #(.WIDTH(19), .SHIFT(4), .OUT_WIDTH(12)) u_round_cosine (
-    .value      (cosine_full + 19'd8),
-    .result     (cosine_rounded),
-    .saturating (cosine_saturating)
-  );
-
-  cpr_round_tie #(.WIDTH(19), .SHIFT(4), .OUT_WIDTH(12)) u_round_sine (
-    .value      (sine_full + 19'd8),
-    .result     (sine_rounded),
-    .saturating (sine_saturating)
-  );
-
+  // read_start leaves one cycle before the correction is written, because the buffer returns the first word two
+  // cycles after read_start and the correction is only needed then.
   reg [11:0] cosine_ready;
   reg [11:0] sine_ready;
-  reg        read_start_out;
-  reg [2:0]  read_block_out;
   reg        correction_saturated;
 
   always @(posedge clk) begin
     if (reset) begin
-      read_start_out <= 1'b0;
       correction_saturated <= 1'b0;
     end else begin
-      read_start_out <= rounding_ready;
-      correction_saturated <= rounding_ready && !bypass && (cosine_saturating || sine_saturating);
+      correction_saturated <= cordic_done && !bypass && (cosine_rounded[12] || sine_rounded[12]);
     end
   end
 
   always @(posedge clk) begin
-    if (rounding_ready) begin
-      cosine_ready <= bypass ? 12'd1024 : cosine_rounded;
-      sine_ready <= bypass ? 12'd0 : sine_rounded;
-      read_block_out <= block;
+    if (cordic_done) begin
+      cosine_ready <= bypass ? 12'd1024 : cosine_rounded[11:0];
+      sine_ready <= bypass ? 12'd0 : sine_rounded[11:0];
     end
   end
 
@@ -222,8 +188,8 @@ module cpr_rotator (
     end
   end
 
-  assign read_start = read_start_out;
-  assign read_block = read_block_out;
+  assign read_start = start_line[LATENCY-1];
+  assign read_block = block;
   assign rot_valid = rot_valid_out;
   assign rot_start = rot_start_out;
   assign saturated = saturated_out;

@@ -54,16 +54,16 @@ module pinios_cpr #(
   //   hand-over to the FFT, the last new beat is accepted 31 cycles after the first     32
   //   FFT, hand-over to output beat 0                                                    37
   //   pilot, FFT beat 0 to phase                                                         50
-  //   wait for the phase of block n + 4, then smoother                              128 + 16
-  //   rotator, smoothed phase to read_start                                              17
+  //   wait for the phase of block n + 4, then smoother                              128 + 18
+  //   rotator, smoothed phase to read_start                                              13
   //   buffer, read_start to read_first                                                    2
   //   rotator, read_first to rotated beat 0                                               4
   //   IFFT, input beat 0 to output beat 0                                                44
   //   overlap discard, beat 8 is the first kept beat                                      8
-  // That is 338. The latest beat at full rate then waits 340 cycles in simulation, with the output register, so
-  // this is the smallest delay at which every beat finds its data waiting. It is within the limit of 384, and
-  // the buffer bound is 50 + 16 + 17 = 83 cycles against 128.
-  localparam OUTPUT_LATENCY = 340;
+  // That is 336, and with the pacing and output registers the latest beat of the slowest phase is ready 338
+  // cycles after it was accepted. 338 is therefore the smallest delay at which every beat at full rate finds its
+  // data waiting, within the limit of 384. The buffer bound is 50 + 18 + 13 = 81 cycles against 128.
+  localparam OUTPUT_LATENCY = 338;
 
   // INPUT
 
