@@ -274,12 +274,29 @@ latency to the IFFT input and ``I`` the IFFT latency. The two bounds are
   of word ``w`` comes ``128 - (P + S + R)`` cycles ahead of its overwrite; at lower rates blocks are further apart and
   the margin grows.
 
-The measured values are filled in at integration (see Measured latency below).
-
 Measured latency
 ~~~~~~~~~~~~~~~~
 
-To be filled from the integrated RTL.
+The unit latencies are the RTL's ``LATENCY`` parameters, and ``L`` is the top's output delay, which the testbench
+measures at every beat.
+
+===========================================  ======  ==========
+quantity                                     symbol  cycles
+===========================================  ======  ==========
+FFT, hand-over to output beat 0              ``F``   37
+pilot, FFT beat 0 to phase                   ``P``   50
+smoother, phase of block ``n+4`` to block n  ``S``   18
+rotator, smoothed phase to buffer read       ``R``   13
+buffer read and multiply to the IFFT         ``D``   6
+IFFT, input beat 0 to output beat 0          ``I``   44
+chain to the first kept beat                         336
+output delay at full rate                    ``L``   338
+buffer path ``P + S + R``                            81
+===========================================  ======  ==========
+
+``L`` is the smallest delay at which every beat finds its data waiting in all four phases of the rate pattern; at
+337 one phase misses by a cycle. The margin to the limit of 384 is 46 cycles. Block ``n`` is read 47 cycles before
+block ``n + 8`` starts to overwrite it.
 
 Start-up after a core reset
 ---------------------------
@@ -351,4 +368,8 @@ cell area. Data flow west to east.
 * Signals route on M1 to M7. M8 and M9 carry power only, and the M9 straps run the full height on a pitch that repeats
   in every site.
 
-The measured outline and the derivation of its size are in the floorplan run record.
+The first synthesis measured 15,951 um2 of cells and macros (112,083 cells, 2.2 times the estimate of 50,000, most
+of it in the two transforms). Divided by 0.54 that is 29,538 um2, which at 2:1 with an even number of 0.27 um rows is
+a core of 243.378 x 121.500 um, and with a 2.16 um margin (a multiple of the row height and of the M4 pitch, so that
+macros flush with the core edge keep their pins on track) a die of 247.698 x 125.820 um. The first placement run
+record has the details.

@@ -1,0 +1,66 @@
+Verification
+============
+
+The reference model (``model/cpr_model.py``) is the executable form of the specification's arithmetic. Its own
+tests hold it to a floating-point DFT, ``atan2``, cosine and sine and to the review cases, and fail on a wrong
+twiddle. It writes the vectors in ``tests/cases``, which the testbench reads.
+
+Testbench
+---------
+
+The testbench (``tb/pinios_cpr_tb.sv``) drives ``pinios_cpr`` from the model's vectors and acts as the ring
+controller. Every output beat is compared with the model, and the latency of every beat is measured from the edge
+that accepted it. At full rate all beats must leave after the same ``L`` cycles, and ``L`` must be at most 384. At
+lower rates no beat may leave earlier than ``L``. The workload run prints ``lane_samples_per_cycle`` and
+``latency_cycles``.
+
+In every run we check that
+
+* ``in_ready`` and ``out_valid`` are low during a core reset, and ``in_ready`` stays low while the ring is held in
+  reset;
+* ``in_ready`` follows the rate rule exactly, and ``out_valid`` is never high four cycles in a row;
+* no block leaves before block ``n + 4`` has been accepted in full;
+* ``ring_out_valid`` is low during a ring reset.
+
+The delay buffer's own assertions (no read and write of one address in a cycle, no word read after it was
+overwritten, blocks read in the order written) are in the RTL and are active in every run.
+
+A configuration change from block ``K`` is applied by pausing the input after exactly ``24K`` beats, writing the
+registers and waiting until ``APPLIED_*`` shows them. Where a change is made while samples flow (bypass, ring reset),
+every output block must equal the block of one of two cases, and the output must switch once, within four blocks of
+the change.
+
+==========================  ====================================================================================
+run                         what it does
+==========================  ====================================================================================
+``workload``                all of ``full_rate`` from a sender that offers every cycle, bit-exact, both figures,
+                            one constant latency; the power workload
+``rate_phases``             five segments separated by core resets: a three-in-four sender with its gap in each
+                            of the four phases, then a sender offering every cycle, also during the reset
+``irregular`` (seeds 1, 2)  ``full_rate`` and ``startup`` at random gaps and ``lms`` in bursts, latency never
+                            below ``L``
+``bypass``                  ``full_rate_bypass`` and ``bypass_signals``, bit-exact
+``ring_traffic``            register map, ``STATUS`` write-1-to-clear, ``PHASE`` readback and snapshot, hop and
+                            done handling, packets of 1, 2 and 4 bytes, bypass switched on in mid-traffic
+``core_reset``              a core reset alone in mid-traffic after 3 and 4 writes and during a transfer, a beat
+                            offered in the first cycle after ``rst_n`` rises, restart bit-exact
+``ring_reset``              a ring reset alone in mid-traffic after 1 and 2 writes and during a transfer, a packet in
+                            the first cycle after ``ring_rst_n`` rises dropped whole, return to the defaults
+``review_cases``            ``corner`` (no saturation flag), ``hop`` and ``hop7``, bit-exact
+``pilot_change``            ``pilot_change``, ``slip`` and ``controls`` with changes at block boundaries
+``lms``                     ``lms``, then ``lms_saturation``, which must raise the LMS flag
+==========================  ====================================================================================
+
+Own checks
+----------
+
+==========================  ====================================================================================
+check                       what it does
+==========================  ====================================================================================
+``make test-model``         the model's tests
+``make xcheck``             four-state Icarus run from an all-unknown start: no control output unknown after reset
+``check_place.tcl``         the flow through global placement: no unconstrained endpoint, no constraint that
+                            matches nothing, legal macros, every supply pin on a net
+``check_floorplan.tcl``     utilization, keep-out, pin sides and equal offsets, macro orientation and position,
+                            scan chains, routing layers
+==========================  ====================================================================================
