@@ -1,0 +1,100 @@
+FINISH_CORES := 4
+FINISH_CHECKS := $(FLOW_BUILD)/checks
+FINISH_VIEWS  := $(FLOW_BUILD)/views
+
+# CLOCK TREE
+# The trunk splits the core into strips of about this width, each fed from one tap.
+CTS_STRIP_WIDTH       = 60
+CTS_ROOT_BUFFER       = BUFx24_ASAP7_75t_L
+CTS_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_L
+CTS_TAP_BUFFER        = BUFx12f_ASAP7_75t_L
+CTS_LEAF_BUFFERS      = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_DELAY_BUFFER      = BUFx2_ASAP7_75t_L
+CTS_CLUSTER_SIZE      = 30
+CTS_CLUSTER_DIAMETER  = 40
+CTS_BALANCE_TOLERANCE = 8
+CTS_BALANCE_ROUNDS    = 6
+CTS_BALANCE_CEILING   = 310
+
+# REPAIR
+# Hold inside the block reads a few ps worse once it sits in the array, so hold is repaired with
+# margin at both corners.
+HOLD_SLACK_MARGIN = 15
+SLVT_SHARE_BUDGET = 25
+
+# ROUTING
+ROUTING_LAYER_ADJUSTMENT = 0.25
+MIN_CLK_ROUTING_LAYER    = M4
+
+FINISH_VARIABLES = CTS_STRIP_WIDTH CTS_ROOT_BUFFER CTS_TRUNK_BUFFER CTS_TAP_BUFFER CTS_LEAF_BUFFERS \
+  CTS_DELAY_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS CTS_BALANCE_CEILING \
+  HOLD_SLACK_MARGIN SLVT_SHARE_BUDGET ROUTING_LAYER_ADJUSTMENT MIN_CLK_ROUTING_LAYER
+
+FINISH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+  NUM_CORES=$(FINISH_CORES) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+  SHIFT_SDC_FILE=$(FLOW_ROOT)/constraints/pinios_cpr.shift.sdc \
+  $(foreach name,$(FINISH_VARIABLES),$(name)='$($(name))')
+
+.PHONY: cts route final views own-checks signoff
+
+cts: $(FLOW_BUILD)/8_cts.odb
+route: $(FLOW_BUILD)/9_route.odb
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+views: $(FINISH_VIEWS)/pinios_cpr.lef $(foreach corner,SS TT FF,$(FINISH_VIEWS)/pinios_cpr_$(corner).lib) \
+  $(foreach kind,gds v spef sdc,$(FINISH_VIEWS)/pinios_cpr.$(kind))
+
+FLOW_INPUTS_8_cts   = $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC_FILES) $(FLOW_ROOT)/flow/finish.mk
+FLOW_INPUTS_9_route = $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SDC_FILES)
+FLOW_INPUTS_final   = $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SDC_FILES)
+
+# CLOCK TREE AND ROUTING
+$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/7_place.odb $(FLOW_BUILD)/8_cts.inputs
+	$(FLOW_TIME) $(FINISH_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cts.tcl RUN_LOG_NAME_STEM=8_cts
+	$(FLOW_TIME) $(FINISH_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/shift_hold.tcl RUN_LOG_NAME_STEM=8_shift_hold
+
+$(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_cts.odb $(FLOW_BUILD)/9_route.inputs
+	$(FLOW_TIME) $(FINISH_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=9_route
+
+# The GDS is streamed in the same step as the final database, so the two always agree.
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.sdc &: $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/final.inputs
+	$(FLOW_TIME) $(FINISH_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/finish.tcl RUN_LOG_NAME_STEM=10_final
+
+# HAND-OFF VIEWS
+# The timing models read constraints without the input driving cell, which the model writer
+# would otherwise count into every arc.
+$(FINISH_VIEWS)/pinios_cpr.model.sdc: $(FLOW_ROOT)/constraints/pinios_cpr.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(FINISH_VIEWS)/pinios_cpr_%.lib: $(FLOW_BUILD)/final.odb $(FINISH_VIEWS)/pinios_cpr.model.sdc $(FLOW_SCRIPTS)/views.tcl
+	$(FLOW_TIME) $(FINISH_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=11_views_$* \
+	  VIEW_CORNER=$* VIEW_DIR=$(FINISH_VIEWS)
+
+# The abstract is written in the slow corner's session.
+$(FINISH_VIEWS)/pinios_cpr.lef: $(FINISH_VIEWS)/pinios_cpr_SS.lib
+	test -s $@
+
+$(FINISH_VIEWS)/pinios_cpr.%: $(FLOW_BUILD)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# OWN CHECKS
+# Figures that signoff does not measure. Each check prints one PASS or FAIL line, and every one
+# runs even when an earlier one fails.
+FINISH_OWN_CHECKS = \
+  $(FINISH_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=12_check_clock_tree \
+    CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/final.spef || status=1; \
+  $(PYTHON) scripts/check_vt_share.py $(FLOW_BUILD)/final.v || status=1; \
+  $(PYTHON) scripts/check_liberty.py --views $(FINISH_VIEWS) --netlist $(FLOW_BUILD)/final.v \
+    --spef $(FLOW_BUILD)/final.spef --work $(FINISH_CHECKS)/liberty || status=1; \
+  $(PYTHON) scripts/check_scan.py --netlist $(FLOW_BUILD)/final.v --work $(FINISH_CHECKS)/scan || status=1;
+
+own-checks: final views
+	@mkdir -p $(FINISH_CHECKS)
+	@status=0; $(FINISH_OWN_CHECKS) exit $$status
+
+# SIGN-OFF
+# The full signoff run and the own checks both run, and the target fails if either does.
+signoff: final views
+	@mkdir -p $(FINISH_CHECKS)
+	@status=0; $(SIGNOFF) run $(CONFIG) -j $(FINISH_CORES) || status=1; $(FINISH_OWN_CHECKS) exit $$status
