@@ -38,3 +38,13 @@ tool's lines, the diagnosis and the fix.
      - \-
      - 15,863
      - ``2026-12-21-first-placement.rst``
+   * - clock tree and global route
+     - c662c2a
+     - global route
+     - -0.7
+     - -1.4
+     - +12.5
+     - 0
+     - not run
+     - \-
+     - ``2026-12-21-clock-tree-global-route.rst``
