@@ -26,7 +26,7 @@ ci:
 	sh scripts/ci.sh
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(CORES) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/function
 
 ci-early: build/pinios_cpr/7_1_global.odb
 	$(SIGNOFF) run $(CONFIG) --early build/pinios_cpr/7_1_global.odb -j $(CORES) --out build/signoff/early

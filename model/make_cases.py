@@ -189,6 +189,16 @@ def case_pilot_change():
     return quantize(signal), {0: Config(), 20: Config(pilot_a=20, pilot_b=44)}
 
 
+def case_pilot_change_drift():
+    rng = random.Random(111)
+    length = 48 * 40
+    signal = add(pilot_tone(12, 100.0, 200, length), pilot_tone(52, 100.0, 200, length),
+                 pilot_tone(20, 100.0, 1800, length), pilot_tone(44, 100.0, 1800, length))
+    signal = carrier(signal, drifting_phase(rng, length, 0.0, 1.0, 0.0))
+    signal = add(signal, additive_noise(rng, length, 2.0))
+    return quantize(signal), {0: Config(), 20: Config(pilot_a=20, pilot_b=44)}
+
+
 def case_startup():
     rng = random.Random(108)
     length = 48 * 30
@@ -224,6 +234,7 @@ CASES = {
     "bypass_signals": case_bypass_signals,
     "slip": case_slip,
     "pilot_change": case_pilot_change,
+    "pilot_change_drift": case_pilot_change_drift,
     "startup": case_startup,
     "lms": case_lms,
     "lms_saturation": case_lms_saturation,

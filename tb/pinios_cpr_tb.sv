@@ -730,6 +730,7 @@ module pinios_cpr_tb;
 
   task automatic run_changes();
     run_case("pilot_change", EVERY, EVERY, MAX_BEATS, 1'b0);
+    run_case("pilot_change_drift", EVERY, EVERY, MAX_BEATS, 1'b1);
     run_case("slip", EVERY, EVERY, MAX_BEATS, 1'b1);
     run_case("controls", POLITE, POLITE, MAX_BEATS, 1'b1);
   endtask
@@ -815,6 +816,8 @@ module pinios_cpr_tb;
     ring_exchange(1, 64'h80, length, bytes);
     if (length != 1) fail($sformatf("one-byte packet came back as %0d bytes", length));
     ring_exchange(4, 64'h1F1F_0280, length, bytes);
+    ring_exchange(6, 64'h1F1F_1F1F_0280, length, bytes);
+    if (length != 6) fail($sformatf("six-byte packet came back as %0d bytes", length));
     expect_ring_config(config_word(0));
 
     change_block = accepted / 24;
