@@ -26,12 +26,42 @@ eleven runs passed::
 Mutants
 -------
 
-``signoff run --only mutants`` passed (487 s) on the RTL of that day, with eight survivors. Four of them only keep a
-clock gate open (gate enables or test enables stuck at 1), which changes power but no output. The other four are in
-the IFFT's reset value of its output valid bit, in one bit of the pilot CORDIC's y register, and in the smoother's
-tap-difference store and weight write. Each survivor needs a better test; they are listed as open in
-``signoff/pending`` until the tests exist. The run read the RTL while the CORDICs were being replaced, so it will be
-repeated on the final RTL.
+``signoff run --only mutants`` passed (528 s) on the RTL of commit 9364ef2 with eight survivors, the same eight as on
+the RTL before the CORDICs were replaced. Two of them were visible at the ports once the phase moves between blocks:
+the smoother's stale tap differences before a pilot-bin change (``used[12]`` stuck at 1, and the address bit of the
+difference write). The existing ``pilot_change`` case has steady tones, so the stale values were near zero. A new
+case, ``pilot_change_drift``, makes the same change under a carrier that turns once in 40 blocks, and the
+``pilot_change`` run now fails on both mutants::
+
+   BENCH FAIL at cycle 4068: pilot_change_drift beat 456 (block 19): out_data 0451140fffc1, expected 0471130fefbe
+   BENCH FAIL at cycle 3972: pilot_change_drift beat 384 (block 16): out_data 03011e10bfd9, expected 03a11d109fcf
+
+=======================  ============  ============
+draw                     before        after
+=======================  ============  ============
+all modules (of 30)      26 caught     27 caught
+control logic (of 20)    15 caught     17 caught
+=======================  ============  ============
+
+The six that remain change no port under legal use, and the testbench built against each of them passes every run:
+
+* three hold a clock gate open (a test enable and two gate enables), which changes power only, since every register
+  behind those gates is refilled inside the block that uses it;
+* the IFFT's third stage resets its output valid bit to 1, which gives one beat without a start in the first cycle
+  after reset; the output unit takes no data from a beat without a start, and the next start clears its count;
+* bit 17 of the vectoring CORDIC's ``y`` in iteration 3 stuck at 1 only matters for a negative ``y`` above
+  ``-2^17``, where that bit is already 1 for every 16-bit bin;
+* a weight-write condition for tap 13 that the update order never issues, since the first weight of each update
+  pair is always an even tap.
+
+They stand as listed weaknesses: the command's own proof did not finish on this design within its time limit.
+
+Coverage
+--------
+
+``signoff run --only coverage`` gave 99.6% of lines (990 of 994) and 99.4% of branches (481 of 484). The uncovered
+arms are the saturation of the rotator's correction and the overflow arm of one rounding module, which legal input
+cannot reach. No exclusion is used.
 
 Four-state check
 ----------------
