@@ -368,8 +368,9 @@ cell area. Data flow west to east.
 * Signals route on M1 to M7. M8 and M9 carry power only, and the M9 straps run the full height on a pitch that repeats
   in every site.
 
-The first synthesis measured 15,951 um2 of cells and macros (112,083 cells, 2.2 times the estimate of 50,000, most
-of it in the two transforms). Divided by 0.54 that is 29,538 um2, which at 2:1 with an even number of 0.27 um rows is
-a core of 243.378 x 121.500 um, and with a 2.16 um margin (a multiple of the row height and of the M4 pitch, so that
-macros flush with the core edge keep their pins on track) a die of 247.698 x 125.820 um. The first placement run
-record has the details.
+The floorplan stage sizes the core from the measured synthesis area until the outline is frozen with the RTL. The
+current RTL gives 16,216 um2 of cells and macros (115,067 cells, 2.3 times the estimate of 50,000, most of it in the
+two transforms and the smoother). Divided by 0.54 that is 30,030 um2, which at 2:1 with an even number of 0.27 um
+rows is a core of 245.268 x 122.580 um, and with a 2.16 um margin (a multiple of the row height and of the M4 pitch,
+so that macros flush with the core edge keep their pins on track) a die of 249.588 x 126.900 um. The placement run
+records have the details.

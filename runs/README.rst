@@ -48,3 +48,13 @@ tool's lines, the diagnosis and the fix.
      - not run
      - \-
      - ``2026-12-21-clock-tree-global-route.rst``
+   * - placement of the pipelined RTL
+     - 9364ef2
+     - detailed placement
+     - +3.2
+     - 0
+     - -69.0 (ideal clocks)
+     - \-
+     - \-
+     - 16,065
+     - ``2026-12-21-placement-pipelined.rst``
