@@ -57,6 +57,11 @@ Faults found
 * The placement check found 10,922 supply pins with no net, on buffers that the placer inserted. The stage now runs
   ``global_connect`` after placement and repair.
 
+The two own checks of this stage were each seen to fail on a bad input: the placement check on an SDC that names a
+port that does not exist (``'get_ports in_sample' matches nothing``), and the floorplan check on a database with one
+macro rotated and ``scan_out[3]`` moved by 48 nm, on a missing database and on one without the recorded starting
+utilization.
+
 Not checked: routing, the clock tree and parasitics. The SRAM timing rests on its typical-only model, so the slack
 near the macros is an estimate.
 
