@@ -2,7 +2,7 @@ Pinios-CPR interface
 ====================
 
 This is what is seen at the block's ports and through its ring registers. The arithmetic behind the output samples
-is in the specification (specification.rst); the reference model is bit-exact with both.
+is in the Pinios-CPR specification; the reference model is bit-exact with both.
 
 Ports
 -----

@@ -7,7 +7,7 @@ measures the phase of two pilot tones, smooths that phase over sixteen blocks wi
 every bin of the block by the smoothed phase and transforms back. It is hardened once on ASAP7 at 1.125 GHz and
 arrayed sixteen times in one column, abutted north to south.
 
-What is seen at the ports and registers is in the interface specification (interface.rst). This document holds the
+What is seen at the ports and registers is in the Pinios-CPR interface document. This document holds the
 arithmetic, the schedule, the clocking and the floorplan. The overlap-save segmentation, the radix-4 transform and
 the per-bin correction follow "Joint Timing Synchronization and Matched Filtering in Frequency Domain": overlap-save
 segmentation in Section 2.2, the 64-point radix-4 transform in Section 3.2.1 and correction by rotating the bins in
@@ -26,7 +26,7 @@ more than the 64 cycles that are left after the four-block look-ahead.
 Number formats
 --------------
 
-All values are two's complement integers. Two helper operations are used throughout.
+All values are two's complement integers. Three operations are used throughout.
 
 * ``rnd(v, k)`` rounds ``v / 2^k`` half away from zero. In hardware it is ``(v + 2^(k-1) - (v < 0)) >>> k`` with an
   arithmetic (floor) shift. ``rnd(v, 0) = v``.
