@@ -36,6 +36,9 @@ placed cell area                          15,863 um2        16,065 um2
 
 The worst clock paths now end in the rotator's lane multiply and the IFFT's third-stage delay line, no longer in the
 CORDICs or the transforms' multiplies. The worst hold figures are again the scan chain heads, which the clock-tree
-stage pads. The CI flow took 60 minutes in all, 30 of them in global placement.
+stage pads. The CI flow took 60 minutes in all, 30 of them in global placement. A second clean-clone run of
+the whole CI script on commit 1b20fd9 (same RTL and flow, new testbench case) gave the same global placement figures
+to the hundredth of a picosecond (``worst slack max -36.77``, ``tns max -225.24``), with the thread count pinned at 6,
+and passed every step (``5 passed, 0 failed``).
 
 .. image:: img/place.png
