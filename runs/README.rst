@@ -58,3 +58,13 @@ tool's lines, the diagnosis and the fix.
      - \-
      - 16,065
      - ``2026-12-21-placement-pipelined.rst``
+   * - clock tree with gates fed from the trunk
+     - 9364ef2
+     - global route
+     - +0.1
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - \-
+     - ``2026-12-21-clock-tree-2.rst``

@@ -40,9 +40,8 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # CLK TRUNK
 # A binary trunk along the horizontal centre line. The root sits at the west clk pin, drives one
 # wire to the core centre, and every branch point splits the remaining width in two, so each tap
-# sees the same wire and buffer count from the pin. Each tap position has two buffers, one for
-# the strip's free registers and one that feeds its clock gates from one trunk level higher,
-# which makes up for the delay of the gate itself.
+# sees the same wire and buffer count from the pin. The last branch points have a second
+# buffer that drives the clock gates, which sit beside the taps and stand in for tap buffers.
 set clk_net [clock_source_net clk]
 set clk_sinks {}
 foreach iterm [$clk_net getITerms] {
@@ -62,18 +61,23 @@ set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set branch_nets [list [add_clock_buffer clk_trunk_centre $::env(CTS_TRUNK_BUFFER) $centre_x $trunk_y $root_net]]
 set branch_xs [list $centre_x]
 set tap_nets {}
-set feed_nets {}
+set gate_nets {}
+set tap_xs {}
 for {set level 1} {$level <= $levels} {incr level} {
   set offset [expr {$core_width >> ($level + 1)}]
   set next_nets {}
   set next_xs {}
   foreach net $branch_nets x $branch_xs {
+    if {$level == $levels} {
+      set upper [[input_iterm [[$net getFirstOutput] getInst]] getNet]
+      set gate_net [add_clock_buffer clk_gate_drive_[expr {[llength $tap_nets] / 2}] $::env(CTS_ROOT_BUFFER) $x [expr {$trunk_y + round(2.16 * $dbu)}] $upper]
+    }
     foreach side {-1 1} {
       set branch_x [expr {$x + $side * $offset}]
       if {$level == $levels} {
         lappend tap_nets [add_clock_buffer clk_tap_[llength $tap_nets] $::env(CTS_TAP_BUFFER) $branch_x $trunk_y $net]
-        set upper [[input_iterm [[$net getFirstOutput] getInst]] getNet]
-        lappend feed_nets [add_clock_buffer clk_gate_feed_[llength $feed_nets] $::env(CTS_TAP_BUFFER) $branch_x [expr {$trunk_y + round(1.08 * $dbu)}] $upper]
+        lappend gate_nets $gate_net
+        lappend tap_xs $branch_x
         continue
       }
       lappend next_nets [add_clock_buffer clk_trunk_${level}_[llength $next_nets] $::env(CTS_TRUNK_BUFFER) $branch_x $trunk_y $net]
@@ -84,56 +88,67 @@ for {set level 1} {$level <= $levels} {incr level} {
   set branch_xs $next_xs
 }
 
-# GATES TO THEIR REGISTERS
-# Each clock gate moves to the centre of the registers that it clocks, so its own tree starts
-# where its sinks are. Detailed placement legalizes it with the tree.
+# GATES ON THE TRUNK
+# Each clock gate sits beside the tap of the strip that holds the centre of its registers and
+# drives its own tree from there, like a tap buffer. Note that the tree builder still moves a gate
+# toward its registers, up to 40 um off the trunk, which lengthens the gate driver's net.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set gate_strips {}
 foreach iterm $clk_sinks {
   set gate [$iterm getInst]
   if {![is_clock_gate $gate]} {
     continue
   }
   set x 0
-  set y 0
   set count 0
   foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$sink isInputSignal]} {
       lassign [$sink getAvgXY] found sink_x sink_y
       incr x $sink_x
-      incr y $sink_y
       incr count
     }
   }
-  if {$count} {
-    set master [$gate getMaster]
-    $gate setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
-  }
+  set index [expr {min($tap_count - 1, max(0, ($x / max(1, $count) - [$core xMin]) / $strip))}]
+  set row [llength [lsearch -all $gate_strips $index]]
+  lappend gate_strips $index
+  $gate swapMaster $gate_master
+  set offset [expr {($row / 2 + 1) * ($row % 2 ? -1 : 1) * round(0.54 * $dbu)}]
+  $gate setLocation [expr {[lindex $tap_xs $index] - [$gate_master getWidth] / 2}] \
+    [expr {$trunk_y + $offset - [$gate_master getHeight] / 2}]
+  dict set gate_index_of [$gate getName] $index
 }
 
 # LEAVES TO TAPS
-# Each sink moves to the tap of its vertical strip, a clock gate to the strip's gate feed.
+# Each sink moves to the tap of its vertical strip, a clock gate to the gate driver of its tap.
 set gates {}
 foreach iterm $clk_sinks {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
-  set index [expr {min($tap_count - 1, max(0, ($x - [$core xMin]) / $strip))}]
   $iterm disconnect
   if {[is_clock_gate $inst]} {
-    $iterm connect [lindex $feed_nets $index]
+    $iterm connect [lindex $gate_nets [dict get $gate_index_of [$inst getName]]]
     lappend gates $inst
   } else {
+    set index [expr {min($tap_count - 1, max(0, ($x - [$core xMin]) / $strip))}]
     $iterm connect [lindex $tap_nets $index]
   }
 }
+foreach net [lsort -unique $gate_nets] {
+  set name [$net getName]
+  if {[remove_unloaded_buffer $net]} {
+    puts "  $name: no gates, removed"
+  } else {
+    puts "  $name: [expr {[llength [$net getITerms]] - 1}] gates"
+  }
+}
 set loaded_taps {}
-foreach net [concat $tap_nets $feed_nets] {
+foreach net $tap_nets {
   set name [$net getName]
   if {[remove_unloaded_buffer $net]} {
     puts "  $name: no sinks, removed"
   } else {
     puts "  $name: [expr {[llength [$net getITerms]] - 1}] sinks"
-    if {$net in $tap_nets} {
-      lappend loaded_taps $net
-    }
+    lappend loaded_taps $net
   }
 }
 set tap_nets $loaded_taps
@@ -171,6 +186,8 @@ set tree_names {}
 foreach net $tree_nets {
   lappend tree_names [$net getName]
 }
+# The leaf buffers may share a threshold flavour that the resizer is barred from.
+unset_dont_use $::env(CTS_LEAF_BUFFERS)
 estimate_parasitics -placement
 clock_tree_synthesis \
   -clk_nets $tree_names \
@@ -181,6 +198,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets \
   -apply_ndr none
+set_flow_dont_use
 
 # SRAM CLOCK PINS BACK ON THE TREE
 # Each macro gets a leaf buffer of its own beside the nearest register leaf and on the same
@@ -204,9 +222,8 @@ dict for {name pins} $pins_by_macro {
 }
 
 # BALANCE
-# Gated and free branches are built apart, so their insertion delays differ. A late gate is moved
-# one level up its strip's tree, and an early branch gets a delay buffer at its root, until every
-# branch lies within the tolerance of the latest free one.
+# Gated and free branches are built apart, so their insertion delays differ. An early branch gets a
+# delay buffer at its root until it lies within the tolerance of the latest branch.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_branches clk $tap_nets $gates

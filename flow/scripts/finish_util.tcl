@@ -220,13 +220,29 @@ proc report_branches {clock tap_nets gates} {
 
 # An early branch gets a delay buffer at its root, and each round re-estimates the wires and
 # measures again. The reference is the latest branch as built, at most the ceiling, and stays
-# fixed, so a branch that overshoots never drags the rest of the tree later.
+# fixed. A delay buffer that leaves its branch later than the reference by more than the tolerance
+# is taken out again and the branch is left as it was, because one buffer is worth 15 to 45 ps and
+# an overshoot sets the insertion delay of the whole tree.
 proc balance_branches {clock tap_nets gates} {
   set tolerance $::env(CTS_BALANCE_TOLERANCE)
+  set branches {}
+  foreach net $tap_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lappend branches [list [$net getName] $net $loads]
+  }
+  foreach gate $gates {
+    lappend branches [list [$gate getName] [gate_branch_net $gate] [list [$gate findITerm CLK]]]
+  }
+
   estimate_parasitics -placement
   set reference 0
-  foreach net [concat $tap_nets [lmap gate $gates {gate_branch_net $gate}]] {
-    set latency [branch_latency $net]
+  foreach branch $branches {
+    set latency [branch_latency [lindex $branch 1]]
     if {[llength $latency]} {
       set reference [expr {max($reference, [lindex $latency 0])}]
     }
@@ -234,40 +250,49 @@ proc balance_branches {clock tap_nets gates} {
   # Padding every branch up to a late one would push the whole tree past its insertion limit.
   set reference [expr {min($reference, $::env(CTS_BALANCE_CEILING))}]
   puts [format "balancing %s branches to %.1f ps" $clock $reference]
-  for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
-    set changes 0
 
-    foreach gate $gates {
-      set latency [branch_latency [gate_branch_net $gate]]
-      if {![llength $latency]} {
+  # Every branch is measured before any is edited. An edit drops the estimated wires of the net
+  # that it touches, and the gates share their driver's net, so a branch measured after an edit
+  # beside it read up to 45 ps early and was padded past the rest.
+  set settled {}
+  for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+    set early {}
+    foreach branch $branches {
+      lassign $branch name net loads
+      if {$name in $settled} {
         continue
       }
-      set error [expr {[lindex $latency 0] - $reference}]
-      if {$error < -$tolerance} {
-        delay_pins [list [$gate findITerm CLK]] [$gate getName]_delay_$round
-        puts [format "round %d: %s %.1f ps early, delayed" $round [$gate getName] [expr {-$error}]]
-        incr changes
+      set latency [branch_latency $net]
+      if {[llength $latency] && [lindex $latency 0] - $reference < -$tolerance} {
+        lappend early [list $name $net $loads [expr {[lindex $latency 0] - $reference}]]
       }
     }
-
-    foreach net $tap_nets {
-      set error [expr {[lindex [branch_latency $net] 0] - $reference}]
-      if {$error < -$tolerance} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-          }
-        }
-        delay_pins $loads [$net getName]_delay_$round
-        puts [format "round %d: %s %.1f ps early, delayed" $round [$net getName] [expr {-$error}]]
-        incr changes
-      }
-    }
-
-    if {!$changes} {
+    if {![llength $early]} {
       puts "branches balanced after [expr {$round - 1}] rounds"
       return
+    }
+
+    set added {}
+    foreach item $early {
+      lassign $item name net loads error
+      lappend added [list $name $net [delay_pins $loads ${name}_delay_$round] $error]
+    }
+
+    estimate_parasitics -placement
+    set late {}
+    foreach item $added {
+      lassign $item name net buffer error
+      set after [expr {[lindex [branch_latency $net] 0] - $reference}]
+      if {$after > $tolerance} {
+        lappend late $buffer
+        lappend settled $name
+        puts [format "round %d: %s %.1f ps early, a delay buffer would leave it %.1f ps late" $round $name [expr {-$error}] $after]
+      } else {
+        puts [format "round %d: %s %.1f ps early, delayed to %+.1f ps" $round $name [expr {-$error}] $after]
+      }
+    }
+    foreach buffer $late {
+      remove_delay_buffer $buffer
     }
     estimate_parasitics -placement
   }
@@ -290,6 +315,24 @@ proc delay_pins {iterms name} {
     $iterm disconnect
     $iterm connect $output
   }
+  return [[$output getFirstOutput] getInst]
+}
+
+proc remove_delay_buffer {buffer} {
+  set input [[input_iterm $buffer] getNet]
+  set output [[output_iterm $buffer] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
 }
 
 # REPORTS

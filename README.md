@@ -21,8 +21,8 @@ estimates. The design is not signed off: the full `signoff run` has not been run
 | latency, sample in to corrected sample out | at most 384 cycles, equal for every sample | 338, equal in every phase of the rate pattern | bench run `workload`, `rate_phases` |
 | starting utilization | 54% | 54.0% (core 245.268 x 122.580 um) | floorplan |
 | SLVT share of cells | at most 28% | 0.0% after placement, 0.6% after global route | placement; clock tree and global route |
-| clock insertion and skew at SS | at most 350 ps and 80 ps | 360 ps and 56 ps on placement wiring (first placement) | clock tree and global route |
-| hold at FF | no violation | +12.5 ps after global route (first placement) | clock tree and global route |
+| clock insertion and skew at SS | at most 350 ps and 80 ps | 333.6 ps and 45.8 ps on global-route wiring (estimate, not yet on extracted parasitics) | second clock tree |
+| hold at FF | no violation | +15.0 ps after global route; setup at SS +0.1 ps | second clock tree |
 | static IR drop per rail | at most 2% | not run | open |
 | Liberty models against flat timing | within 10 ps | not built | open |
 | opposite-edge pin offsets | exactly equal | equal on the placed database | `scripts/check_floorplan.tcl` |
@@ -38,7 +38,8 @@ met at SS.
 
 Open:
 
-* the clock tree misses the 350 ps insertion limit by about 10 ps on placement wiring;
+* the clock tree meets 350 ps insertion only on global-route estimates (333.6 ps), not yet on extracted parasitics,
+  and one tie cell in the rotator breaks the slew limit after global route;
 * detailed routing, GDS, the hand-off views (LEF, Liberty at SS, TT and FF), the Liberty accuracy check, IR drop and
   the full `signoff run` in both modes have not been run, so nothing is signed off and `signoff/pending` is not yet
   written from a full run;
