@@ -10,8 +10,9 @@ on ASAP7 at 1.125 GHz as one hard macro, arrayed sixteen times in a column.
 
 ## Targets and results
 
-Bench figures are from commit 1b20fd9 and layout figures from the placement of the RTL of commit 9364ef2, which is
-the RTL of 1b20fd9 (the runs are in `runs/`). Figures near the SRAMs rest on their typical-only model and are
+Bench figures are from commit 1b20fd9. Layout figures are from the RTL of commit 9364ef2, which is also the RTL of
+1b20fd9: placement from the flow of that commit, clock tree and global route from the scripts of commit f07a70b
+(the runs are in `runs/`). Figures near the SRAMs rest on their typical-only model and are
 estimates. The design is not signed off: the full `signoff run` has not been run yet.
 
 | target | limit | measured | from |
