@@ -32,9 +32,8 @@ ROUTING_LAYER_ADJUSTMENT = 0.25
 MIN_CLK_ROUTING_LAYER    = M4
 
 # ECO
-# Ports that reach logic with no buffer or inverter between get one of these beside the pin.
-# Hold that misses this margin at FF on the routed wires is repaired there.
-ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
+# A port still without its cell gets one here (ports.tcl). Hold that misses this margin at FF on
+# the routed wires is repaired here.
 ECO_HOLD_MARGIN = 3
 # Slew and capacitance misses on the routed wires are repaired with this margin (percent), since the
 # sign-off extraction reads them a little differently.
@@ -43,7 +42,7 @@ ECO_SLEW_MARGIN = 5
 FINISH_VARIABLES = CTS_STRIP_WIDTH CTS_ROOT_BUFFER CTS_TRUNK_BUFFER CTS_TAP_BUFFER CTS_GATE_CELL CTS_LEAF_BUFFERS \
   CTS_DELAY_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BALANCE_TOLERANCE CTS_BALANCE_ROUNDS CTS_BALANCE_CEILING \
   HOLD_SLACK_MARGIN SLVT_SHARE_BUDGET ROUTING_LAYER_ADJUSTMENT MIN_CLK_ROUTING_LAYER
-ECO_VARIABLES = ECO_PORT_BUFFER ECO_HOLD_MARGIN ECO_SLEW_MARGIN
+ECO_VARIABLES = ECO_HOLD_MARGIN ECO_SLEW_MARGIN
 
 FINISH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   NUM_CORES=$(FINISH_CORES) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
@@ -78,7 +77,7 @@ $(FLOW_BUILD)/9_eco.inputs: $(ECO_SETTINGS)
 
 FLOW_INPUTS_8_cts   = $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/restitch.tcl $(FLOW_SCRIPTS)/scan_util.tcl $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC_FILES) $(FINISH_SETTINGS)
 FLOW_INPUTS_9_route = $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/ports.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC_FILES)
-FLOW_INPUTS_9_eco   = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/ports.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SDC_FILES) $(ECO_SETTINGS)
+FLOW_INPUTS_9_eco   = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/route_util.tcl $(FLOW_SCRIPTS)/ports.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SDC_FILES) $(ECO_SETTINGS)
 FLOW_INPUTS_final   = $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SDC_FILES)
 
 # CLOCK TREE AND ROUTING

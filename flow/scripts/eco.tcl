@@ -7,12 +7,12 @@ source $::env(SET_RC_TCL)
 set_flow_dont_use
 set block [ord::get_db_block]
 
-# PORTS WITHOUT A BUFFER
-# The routing stage buffers every port (ports.tcl). This stage finds any port that is still without
-# one on the routed database and mends it there.
+# PORTS WITHOUT THEIR CELL
+# The routing stage gives every port its cell (ports.tcl). This stage finds any port that is still
+# without one on the routed database and mends it there.
 source $::env(FLOW_SCRIPTS)/ports.tcl
 set unbuffered [unbuffered_ports]
-puts "ports without a buffer: [llength $unbuffered]"
+puts "ports without their cell: [llength $unbuffered]"
 
 # HOLD ON EXTRACTED WIRES
 # Global-route repair leaves a margin for extraction. What still misses it at FF on the extracted
@@ -34,6 +34,7 @@ puts "extracted slew and capacitance misses: $electrical_misses"
 
 if {![llength $unbuffered] && !$hold_repair && !$electrical_misses} {
   puts "nothing to change"
+  check_ports
   write_db $::env(BLOCK_DIR)/9_eco.odb
   exit
 }
@@ -52,34 +53,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set touched {}
-set index 0
-# An output's buffer must drive the port alone. buffer_port moves every load of the net onto the
-# new buffer, which left the routing stage's buffers of 57 outputs with internal loads as well.
-proc buffer_output_port {bterm cell index} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set net [$bterm getNet]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set die [$block getDieArea]
-  set inset [expr {round(1.0 * $dbu)}]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + $inset), [$die xMax] - $inset)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $inset), [$die yMax] - $inset)}]
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  insert_buffer -buffer_cell $cell -load_pins [get_ports [$bterm getName]] -location $location \
-    -buffer_name port_buffer_$index -net_name port_net_$index
-  puts "  [$bterm getName]: buffer port_buffer_$index at $location"
-  return [list $net [$bterm getNet]]
-}
-
-foreach bterm $unbuffered {
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    lappend touched {*}[buffer_output_port $bterm $::env(ECO_PORT_BUFFER) eco_$index]
-  } else {
-    lappend touched {*}[buffer_port $bterm $::env(ECO_PORT_BUFFER) eco_$index]
-  }
-  incr index
-}
+set touched [buffer_ports eco_]
 if {$electrical_misses} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 }
@@ -121,15 +95,17 @@ global_route -end_incremental -congestion_report_file $::env(BLOCK_DIR)/reports/
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-detailed_route \
-  -output_drc $::env(BLOCK_DIR)/reports/9_eco_drc.rpt \
-  -verbose 1
+source $::env(FLOW_SCRIPTS)/route_util.tcl
+set rerouted [route_with_retry -output_drc $::env(BLOCK_DIR)/reports/9_eco_drc.rpt -verbose 1]
+puts "nets routed again after the router stopped: [llength $rerouted] $rerouted"
 
 set antenna_violations [check_antennas -report_file $::env(BLOCK_DIR)/reports/9_eco_antenna.rpt]
 puts "antenna violations after the ECO: $antenna_violations"
 if {![design_is_routed]} {
   error "design has unrouted nets after the ECO"
 }
+
+check_ports
 
 # Timing is read on the extracted parasitics of the final stage, since placement estimates mean
 # little on a routed block.

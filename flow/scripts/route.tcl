@@ -9,20 +9,16 @@ set_flow_dont_use
 file mkdir $::env(BLOCK_DIR)/reports
 
 # PORT BUFFERS
-# A BUFx4 is the driver that the neighbours' budgets assume at every port. By now placement and the
-# tree have buffered most ports; the rest get one beside the pin before any wire is laid.
+# Every signal port gets its port cell beside the pin before any wire is laid, and the cell and
+# the pin net are kept from later repair (ports.tcl). Hold buffers that the shift-mode repair put
+# on scan_in pins move behind the new cells.
 source $::env(FLOW_SCRIPTS)/ports.tcl
-set index 0
-foreach bterm [unbuffered_ports] {
-  buffer_port $bterm BUFx4_ASAP7_75t_L $index
-  incr index
-}
-puts "port buffers added: $index"
-if {$index} {
+if {[llength [buffer_ports ""]]} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
   global_connect
 }
+check_ports
 
 # LAYERS
 # Signals stay on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only the supply.
@@ -95,4 +91,5 @@ if {![design_is_routed]} {
   error "design has unrouted nets"
 }
 
+check_ports
 write_db $::env(BLOCK_DIR)/9_route.odb
