@@ -7,13 +7,13 @@ side. Neighbouring sites share only the configuration ring and the scan chains, 
 abutted pins. What the ports and registers do is specified in the Pinios-CPR interface.
 
 Every figure below names the run it comes from. Unless a figure says otherwise it is from the release build (run
-record "Closure pass and release build"), either from its sign-off run or measured by us on its routed database.
+record "Closure pass and release build"), either from its sign-off run or measured on its routed database by the scripts named.
 
 Placement
 ---------
 
 * Every site is the same macro in orientation R0, 249.588 um wide and 126.900 um tall. Sites abut north to south
-  with no gap and share one x origin, so the column is 249.588 x 2,030.400 um. We number the sites 0 (north) to 15
+  with no gap and share one x origin, so the column is 249.588 x 2,030.400 um. The sites are numbered 0 (north) to 15
   (south).
 * The shared x origin lines up the M9 supply straps of all sites (see Power).
 * The north-east 12 x 12 um of each site (x 237.588 to 249.588 um, y 114.900 to 126.900 um in site coordinates)
@@ -64,7 +64,7 @@ Clocks
 has a separate tree for each clock, and the chip balances the sixteen ``clk`` pins and the sixteen ``ring_clk`` pins
 against each other and against the registers of the channelizer and the combiner.
 
-We measured the arrival of the rising edge at every register clock pin and register-file clock pin of the routed
+The arrival of the rising edge was measured at every register clock pin and register-file clock pin of the routed
 block with OpenSTA, one corner per session, on the final netlist and its extracted parasitics (release build). The
 edge is ideal at the clock pin, with no driving cell, no derate and ``scan_en`` at 0. The sinks are 14,306 registers
 and the four register files on ``clk`` (the clock gates are part of the tree) and 123 registers on ``ring_clk``.
@@ -123,7 +123,7 @@ and scan shifts at 10 ns. The links of chains 0 to 6 are not selected in the fun
 skew between neighbours, and only in one direction: the receiving (southern) site's clock must not lag the sending
 site's by more than an allowance S.
 
-We derive S from the receiving site's own constraints, so that it does not depend on one layout's spare margin.
+S is derived from the receiving site's own constraints, so that it does not depend on one layout's spare margin.
 
 * The receiving site is signed off with the data at its ``ring_in_*`` and ``scan_in`` pins no earlier than 60 ps
   before the clock edge reaches its mean-insertion register (the -60 ps minimum input delay), and pads those inputs
@@ -152,7 +152,7 @@ for two more edges of its clock. Every other register is reset synchronously at 
 run across the release. ``rst_n`` and ``ring_rst_n`` may be driven in either order, for one site or for the whole
 column. What each reset alone does is in the Resets section of the Pinios-CPR interface.
 
-We recommend this start-up sequence for the chip:
+The recommended start-up sequence for the chip:
 
 #. Start ``clk`` and ``ring_clk``, assert ``rst_n`` and ``ring_rst_n``, then release both in either order.
 #. Each ring node sends its reset configuration to its core. The core keeps ``in_ready`` low until it has loaded a

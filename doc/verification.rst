@@ -14,7 +14,7 @@ that accepted it. At full rate all beats must leave after the same ``L`` cycles,
 lower rates no beat may leave earlier than ``L``. The workload run prints ``lane_samples_per_cycle`` and
 ``latency_cycles``.
 
-In every run we check that
+Every run checks that
 
 * ``in_ready`` and ``out_valid`` are low during a core reset, and ``in_ready`` stays low while the ring is held in
   reset;

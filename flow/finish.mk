@@ -1,6 +1,7 @@
 FINISH_CORES := 12
 FINISH_CHECKS := $(FLOW_BUILD)/checks
 FINISH_VIEWS  := $(FLOW_BUILD)/views
+FINISH_LOGS   := $(FLOW_ROOT)/build/orfs/logs/asap7/pinios_cpr/base
 
 # CLOCK TREE
 # The trunk splits the core into strips of about this width, each fed from one tap.
@@ -77,7 +78,7 @@ $(FLOW_BUILD)/9_eco.inputs: $(ECO_SETTINGS)
 
 FLOW_INPUTS_8_cts   = $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/restitch.tcl $(FLOW_SCRIPTS)/scan_util.tcl $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC_FILES) $(FINISH_SETTINGS)
 FLOW_INPUTS_9_route = $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/ports.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC_FILES)
-FLOW_INPUTS_9_eco   = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/route_util.tcl $(FLOW_SCRIPTS)/ports.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SDC_FILES) $(ECO_SETTINGS)
+FLOW_INPUTS_9_eco   = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/ports.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SDC_FILES) $(ECO_SETTINGS)
 FLOW_INPUTS_final   = $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/finish_util.tcl $(FLOW_SDC_FILES)
 
 # CLOCK TREE AND ROUTING
@@ -90,10 +91,20 @@ $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_cts.odb $(FLOW_BUILD)/9_route.inputs
 
 # ECO ON THE ROUTED DATABASE
 # The last fixes are made on the routed database, so that only the nets that they touch are
-# routed again.
+# routed again. The edits (eco.tcl) and the route (eco_route.tcl) run in sessions of their own.
+# When the router stops with DRT-1231 on a pin, that pin's net is routed again from its guides in
+# a new session (eco_route.tcl says why), at most three times.
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_eco.inputs
 	$(FLOW_TIME) $(FINISH_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/extract.tcl RUN_LOG_NAME_STEM=9_extract
 	$(FLOW_TIME) $(FINISH_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=9_eco
+	@rm -f $(FLOW_BUILD)/9_eco_reroute.txt; \
+	for attempt in 1 2 3 4; do \
+	  if $(FLOW_TIME) $(FINISH_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=9_eco_route_$$attempt; then exit 0; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point$$/\1/p' $(FINISH_LOGS)/9_eco_route_$$attempt.log | head -n 1); \
+	  if [ -z "$$pin" ]; then exit 1; fi; \
+	  echo "the router stopped at $$pin: routing its net again in a new session"; \
+	  echo "$$pin" >> $(FLOW_BUILD)/9_eco_reroute.txt; \
+	done; exit 1
 
 # The GDS is streamed in the same step as the final database, so the two always agree.
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.sdc &: $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/final.inputs

@@ -97,7 +97,7 @@ repair leaves tie nets alone.
 Open
 ----
 
-* Insertion is 333.6 ps on global-route wires, under the limit of 350 ps but above the 330 ps that we aim at to
+* Insertion is 333.6 ps on global-route wires, under the limit of 350 ps but above the 330 ps aimed at to
   leave room for detailed routing. The latest branch is the IFFT's stage-3 lane-1 gate. The tree builder moves the
   gate 40 um off the trunk toward its registers, and on placement wires the gate driver reaches it at 181 ps with
   a 102 ps slew. The next step is to put the gates back beside the taps once their trees are built, or to give

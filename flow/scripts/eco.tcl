@@ -35,7 +35,10 @@ puts "extracted slew and capacitance misses: $electrical_misses"
 if {![llength $unbuffered] && !$hold_repair && !$electrical_misses} {
   puts "nothing to change"
   check_ports
-  write_db $::env(BLOCK_DIR)/9_eco.odb
+  write_db $::env(BLOCK_DIR)/9_eco_edit.odb
+  set flag [open $::env(BLOCK_DIR)/9_eco_edit.route w]
+  puts $flag 0
+  close $flag
   exit
 }
 
@@ -95,18 +98,10 @@ global_route -end_incremental -congestion_report_file $::env(BLOCK_DIR)/reports/
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-source $::env(FLOW_SCRIPTS)/route_util.tcl
-set rerouted [route_with_retry -output_drc $::env(BLOCK_DIR)/reports/9_eco_drc.rpt -verbose 1]
-puts "nets routed again after the router stopped: [llength $rerouted] $rerouted"
-
-set antenna_violations [check_antennas -report_file $::env(BLOCK_DIR)/reports/9_eco_antenna.rpt]
-puts "antenna violations after the ECO: $antenna_violations"
-if {![design_is_routed]} {
-  error "design has unrouted nets after the ECO"
-}
-
 check_ports
 
-# Timing is read on the extracted parasitics of the final stage, since placement estimates mean
-# little on a routed block.
-write_db $::env(BLOCK_DIR)/9_eco.odb
+# The edited database is routed in a session of its own (eco_route.tcl).
+write_db $::env(BLOCK_DIR)/9_eco_edit.odb
+set flag [open $::env(BLOCK_DIR)/9_eco_edit.route w]
+puts $flag 1
+close $flag
