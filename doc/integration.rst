@@ -57,6 +57,21 @@ The sample band runs from y = 40.416 to 86.520 um, well below the keep-out. Slot
 edge and ``out_data[40]`` on the east edge. The eastmost north pin (``scan_in[6]``, x = 229.920 um) stays clear of
 the keep-out's x range. The supply pins are listed under Power.
 
+Port cells
+~~~~~~~~~~
+
+Every signal pin, all but ``clk`` and ``ring_clk``, has one port cell inside the macro: a ``BUFx4_ASAP7_75t_L``
+within 8 um of the pin (within 3 um for all but ``scan_out[3]``, whose pin lies below a register file's keep-out at
+the south edge, so that its cell sits 7.7 um away). An input pin drives its port cell alone, and an output pin is
+driven by its port cell alone, which drives nothing else. The flow sets the cells and the pin nets dont_touch once
+they are placed, so hold and slew repair build behind them (``flow/scripts/ports.tcl``).
+
+* Input pins therefore load the chip with one BUFx4 input and a short wire: 0.68 to 0.70 fF in the SS view.
+* Output pins drive with one BUFx4 in every view. ``ring_out_valid`` at SS, for example, rises in 17.9 ps into 2.9 fF
+  and 74.2 ps into 23.0 fF.
+* The sign-off constraints assume the same cell driving every input and 5 fF on every output. An abutted neighbour
+  is exactly that: one BUFx4 driving one BUFx4 input over the joined pin wires.
+
 Clocks
 ------
 
