@@ -107,8 +107,10 @@ proc buffer_port {bterm index} {
   return $touched
 }
 
-# Buffers every port that lacks its cell, then sets every port cell and pin net dont_touch.
-# Returns the nets whose pins changed.
+# Buffers every port that lacks its cell, ties the new cells' supply pins, then sets every port
+# cell and pin net dont_touch. global_connect leaves a dont_touch cell alone, so the supply pins are
+# tied first: the other way round left all 256 of them on no net. Returns the nets whose pins
+# changed.
 proc buffer_ports {prefix} {
   set touched {}
   set index 0
@@ -117,6 +119,7 @@ proc buffer_ports {prefix} {
     incr index
   }
   puts "port cells added: $index"
+  global_connect
   foreach bterm [signal_ports] {
     set inst [port_cell_of $bterm]
     if {$inst eq "NULL"} {
@@ -128,13 +131,20 @@ proc buffer_ports {prefix} {
   return $touched
 }
 
-# Fails unless every signal port has its cell, and both are dont_touch.
+# Fails unless every signal port has its cell, both are dont_touch, and the cell's supply pins are
+# tied.
 proc check_ports {} {
   set bad {}
   foreach bterm [signal_ports] {
     set inst [port_cell_of $bterm]
     if {$inst eq "NULL" || ![$inst isDoNotTouch] || ![[$bterm getNet] isDoNotTouch]} {
       lappend bad [$bterm getName]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend bad "[$bterm getName] ([[$iterm getMTerm] getName] on no net)"
+      }
     }
   }
   if {[llength $bad]} {
