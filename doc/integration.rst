@@ -6,8 +6,9 @@ is one band slice. Its samples come from the channelizer on its west side and le
 side. Neighbouring sites share only the configuration ring and the scan chains, which pass from site to site through
 abutted pins. What the ports and registers do is specified in the Pinios-CPR interface.
 
-Every figure below names the run it comes from. Unless a figure says otherwise it is from the release build (run
-record "Closure pass and release build"), either from its sign-off run or measured on its routed database by the scripts named.
+Every figure below names the run it comes from. Unless a figure says otherwise it is from the release 1.1 build (run
+record "Port cells and release 1.1"), either from its sign-off run or measured on its routed database by the scripts
+named. Release 1.1 keeps release 1.0's placement and clock tree: only the routing stage and what follows changed.
 
 Placement
 ---------
@@ -29,7 +30,8 @@ Pins
 ----
 
 The LEF abstract (``pinios_cpr.lef``) is the reference for pin geometry. The table gives the lower or left edge of
-each pin shape in site coordinates, from the abstract of the release build (the same as in the frozen-RTL pass).
+each pin shape in site coordinates, from the abstract of the release 1.1 build (the same as in release 1.0 and the
+frozen-RTL pass).
 West and east pins are M4 shapes 0.192 um deep and 0.024 um tall, north and south pins are M5 shapes 0.024 um wide
 and 0.192 um deep. Directions, widths and clocks are in the Ports section of the Pinios-CPR interface.
 
@@ -67,8 +69,8 @@ driven by its port cell alone, which drives nothing else. The flow sets the cell
 they are placed, so hold and slew repair build behind them (``flow/scripts/ports.tcl``).
 
 * Input pins therefore load the chip with one BUFx4 input and a short wire: 0.68 to 0.70 fF in the SS view.
-* Output pins drive with one BUFx4 in every view. ``ring_out_valid`` at SS, for example, rises in 17.9 ps into 2.9 fF
-  and 74.2 ps into 23.0 fF.
+* Output pins drive with one BUFx4 in every view. ``ring_out_valid`` at SS, for example, has a rise transition of 17.9 ps
+  into 2.9 fF and 74.2 ps into 23.0 fF.
 * The sign-off constraints assume the same cell driving every input and 5 fF on every output. An abutted neighbour
   is exactly that: one BUFx4 driving one BUFx4 input over the joined pin wires.
 
@@ -80,31 +82,31 @@ has a separate tree for each clock, and the chip balances the sixteen ``clk`` pi
 against each other and against the registers of the channelizer and the combiner.
 
 The arrival of the rising edge was measured at every register clock pin and register-file clock pin of the routed
-block with OpenSTA, one corner per session, on the final netlist and its extracted parasitics (release build). The
-edge is ideal at the clock pin, with no driving cell, no derate and ``scan_en`` at 0. The sinks are 14,306 registers
+block with OpenSTA, one corner per session, on the final database and its extracted parasitics of the release 1.1
+build (``scripts/report_clock_insertion.tcl``, which gives release 1.0's table to 0.1 ps on that build). The edge is ideal at the clock pin, with no driving cell, no derate and ``scan_en`` at 0. The sinks are 14,306 registers
 and the four register files on ``clk`` (the clock gates are part of the tree) and 123 registers on ``ring_clk``.
 Early arrivals are lower than late ones because early paths read the smaller pin capacitance of each cell's range.
 
-Clock insertion in ps, nominal, release build:
+Clock insertion in ps, nominal, release 1.1 build:
 
 ============  ======  ===========  =============  ===============  ================
 clock         corner  mean (late)  latest (late)  earliest (late)  earliest (early)
 ============  ======  ===========  =============  ===============  ================
-``clk``       SS      242.8        265.4          222.6            212.2
-``clk``       TT      196.5        213.2          179.9            172.0
-``clk``       FF      172.6        185.7          158.0            151.5
-``ring_clk``  SS      86.1         91.4           80.8             76.2
-``ring_clk``  TT      70.4         74.8           65.5             62.2
-``ring_clk``  FF      62.8         66.7           57.9             55.1
+``clk``       SS      241.6        264.6          221.2            210.8
+``clk``       TT      195.4        212.5          178.6            170.7
+``clk``       FF      171.5        185.2          156.7            150.3
+``ring_clk``  SS      84.3         89.9           79.0             74.4
+``ring_clk``  TT      68.8         73.5           63.9             60.6
+``ring_clk``  FF      61.3         65.6           56.4             53.7
 ============  ======  ===========  =============  ===============  ================
 
-The register files' clock pins (``wclk`` and ``rclk`` of each macro share one net) see 257.1 to 265.4 ps at SS,
-204.3 to 213.2 ps at TT and 176.6 to 185.7 ps at FF in the late analysis. These are estimates, because the pin
+The register files' clock pins (``wclk`` and ``rclk`` of each macro share one net) see 255.7 to 264.6 ps at SS,
+203.0 to 212.5 ps at TT and 175.4 to 185.2 ps at FF in the late analysis. These are estimates, because the pin
 capacitance comes from the register file's typical view at all three corners.
 
 The Liberty views hold the same tree. Their ``max_clock_tree_path`` arc is the latest late arrival and their
 ``min_clock_tree_path`` arc the earliest early arrival of the rising edge, equal to the table to 0.1 ps. With the
-sign-off constraints (5% OCV and a BUFx4 driving the pin) the clock tree check reads 287.0 ps insertion and 45.0 ps
+sign-off constraints (5% OCV and a BUFx4 driving the pin) the clock tree check reads 286.2 ps insertion and 45.6 ps
 skew for ``clk`` at SS, against the specification's 350 ps and 80 ps.
 
 The port budgets below are set against the clock at the register whose arrival is nearest the mean. The chip should
@@ -148,7 +150,7 @@ S is derived from the receiving site's own constraints, so that it does not depe
 * The largest pair of insertions on a link was 252.4 ps at the launching site and 259.6 ps at the receiving one
   (chain 0 at SS, frozen-RTL pass), and 5% of each is 25.6 ps, which leaves S = 60 - 25.6 = 34 ps, rounded down.
   At FF the two insertions took 18.4 ps and on ``ring_clk`` 7.7 ps, so SS on ``clk`` sets the figure. In the
-  release build the largest pair is 238.7 and 249.9 ps (chain 1 at SS), which leaves 35.6 ps, so S stays 34 ps.
+  release 1.1 build the largest pair is 237.6 and 248.6 ps (chain 1 at SS), which leaves 35.7 ps, so S stays 34 ps.
 
 S = 34 ps bounds the chip's pin-to-pin skew between neighbouring sites, with the receiving site later, including
 the chip's own OCV on the two branches. ``make column-timing`` times two abutted sites flat with the chip skew set to
@@ -206,7 +208,7 @@ eight chains and 14,425 scan flops. The core flops are split into seven chains o
 west to east, and the ring's flops form chain 7. The reset synchronisers are in no chain, and no chain ends on a
 register that captures a signal from the other clock domain.
 
-Chains of one site and of the column, release build:
+Chains of one site and of the column, release 1.1 build:
 
 =====  ============  ==============  ====================  ==================
 chain  clock pin     flops per site  site chain inverting  flops in column
@@ -223,7 +225,7 @@ chain  clock pin     flops per site  site chain inverting  flops in column
 
 * Within a site the flow orders each chain along the clock tree once the tree is built. The flops of one leaf stay
   together, the leaves of one branch stay together, and each chain keeps its head and its tail. In the release
-  build 654 of the 14,425 links change clock leaf.
+  builds 654 of the 14,425 links change clock leaf.
 * The order is carried in the netlist. From ``scan_in[k]`` each flop's ``QN`` drives the next flop's ``SI``, through
   buffers only, up to ``scan_out[k]``. The DEF has no scan chain section.
 * Because each link leaves from ``QN``, a site chain inverts when its length is odd.
@@ -235,7 +237,7 @@ chain  clock pin     flops per site  site chain inverting  flops in column
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS`` on M8 and M9, all 1.6 um wide, from the abstract of the release build:
+The supply pins are ``VDD`` and ``VSS`` on M8 and M9, all 1.6 um wide, from the abstract of the release 1.1 build:
 
 =====  =====  ===============================  =================================================
 net    layer  direction and extent             position (um, left or lower edge)
@@ -250,7 +252,7 @@ The M9 straps of abutted sites join end to end into 23 straps per rail over the 
 connects to them in each site.
 
 The specification allows a static drop of 2% per rail, and the drop inside the block adds to the drop of the chip's
-grid. The sign-off run of the release build measured the block alone at TT, with ideal supplies on all M9 pin
+grid. The sign-off run of the release 1.1 build measured the block alone at TT, with ideal supplies on all M9 pin
 shapes (69 per rail) and the activity of the testbench's workload:
 
 =====  ==============================  ================================================

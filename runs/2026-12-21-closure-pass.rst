@@ -19,7 +19,7 @@ from a report of that pass:
 
 The picture (``make picture``) is this run's routed block.
 
-.. image:: img/route.png
+.. image:: img/route_release_1_0.png
 
 Stages
 ------

@@ -151,3 +151,34 @@ by ``signoff run --record``.
      - \-
      - \-
      - ``2026-12-21-closure-pass.rst``
+   * - port cells, from release 1.0's tree
+     - e16e60d
+     - GDS and views; ``signoff run``: slack PASS, grid FAIL (port cells' supply pins on no net), ir ERROR;
+       stopped there
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - ``2026-12-22-port-cells-release.rst``
+   * - two abutted sites on the port-cell build
+     - e16e60d
+     - ``make column-timing``: PASS, view error 6.9 ps
+     - \-
+     - \-
+     - +107.6 (between sites)
+     - \-
+     - \-
+     - \-
+     - ``2026-12-22-port-cells-release.rst``
+   * - release 1.1 build, commit fb5e38b
+     - e16e60d
+     - GDS, ``make signoff``: SIGNOFF PASS, every own check PASS; ``make column-timing`` PASS (6.9 ps)
+     - +17.3
+     - 0
+     - +2.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 16,265
+     - ``2026-12-22-port-cells-release.rst``

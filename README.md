@@ -9,87 +9,91 @@ macro of 249.588 x 126.900 um, which the chip places sixteen times in one column
 
 ![Routed block](runs/img/route_small.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 77fbf6a: the frozen RTL (e16e60d) built from a clean checkout to GDS and the hand-off views by
-`make signoff`, then `signoff run --release` on the same build, which gave **SIGNOFF PASS** with the release bars
-(30 checks passed, 4 with nothing to judge; `runs/2026-12-21-closure-pass.rst`). Every own check of `make signoff`
-passes too. The design is nevertheless **not signed off as a whole**: the own timing of two abutted sites finds the
-views 25.5 ps from flat timing on one link, against 10 ps (see below and `signoff/pending`). Later commits change only
-the README, documents and run records.
+Release 1.1 is commit fb5e38b, built from a clean checkout to GDS and the hand-off views by
+`make signoff SIGNOFF_FLAGS=--record` (the clone was moved forward from 64c7f78 on the way; every stage from routing
+on ran at fb5e38b, and no input of the earlier ones differs), which gave **SIGNOFF PASS** (29 checks passed) and every own check PASS, then
+`signoff run --release` on the same build, which gave **SIGNOFF PASS** with the release bars (30 checks
+passed). On the same build the two abutted sites' timing passes: the views agree with flat timing within 6.9 ps on
+every link, mode and corner (`make column-timing`). The design is signed off: no target is open
+(`runs/2026-12-22-port-cells-release.rst`).
+
+Release 1.0 (commit 77fbf6a) had left that comparison open at 25.5 ps on the `ring_valid` link, against 10 ps. Release
+1.1 gives every signal pin one port cell beside it, which the later repairs leave alone. Later commits change only
+the README, documents, run records, and the script that measures the integration notes' clock table.
 
 ## Targets and results
 
-Figures are from the release build (`runs/2026-12-21-closure-pass.rst`): its `make signoff SIGNOFF_FLAGS=--record` at
-commit d7eee13, that is the full `signoff run` (S) and the own checks (O), the testbench in that run (B), and the
-column checks (C): the two-site timing on the same build and the column simulation of the frozen RTL
-(`runs/column.txt`). The release run at 77fbf6a gave the same figures. Figures near the register
-files rest on their typical-only model and are estimates.
+Figures are from the release 1.1 build (`runs/2026-12-22-port-cells-release.rst`): its
+`make signoff SIGNOFF_FLAGS=--record` at commit fb5e38b, that is the full `signoff run` (S) and the own checks (O),
+the testbench in that run (B), and the column checks (C): the two-site timing on the same build and the column
+simulation of the frozen RTL (`runs/column.txt`). Figures near the register files rest on their typical-only model
+and are estimates.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps | setup +18.0 ps worst over both modes and all corners, TNS 0 | S |
-| hold, all modes and corners | no violation | +5.4 ps worst (func, FF) | S |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps | setup +17.3 ps worst over both modes and all corners, TNS 0 | S |
+| hold, all modes and corners | no violation | +2.9 ps worst (func, FF, `ring_in_data[1]` into the ring's packet address, with the -60 ps neighbour allowance) | S |
 | throughput per lane | at least 0.75 samples a cycle | 0.75 | B, run `workload` |
 | latency, sample in to corrected sample out | at most 384 cycles, equal for every sample | 338, equal in every phase of the rate pattern | B, runs `workload`, `rate_phases` |
 | starting utilization | 54% | 53.5% for the frozen RTL in the frozen outline | floorplan at RTL freeze |
 | die area, frozen outline | at most 31,672.72 um2 | 31,672.7 um2 (249.588 x 126.900 um) | S |
-| clock insertion and skew at SS | at most 350 ps and 80 ps | clk 287.0 ps and 45.0 ps, ring_clk 114.8 ps and 11.1 ps | O |
+| clock insertion and skew at SS | at most 350 ps and 80 ps | clk 286.2 ps and 45.6 ps, ring_clk 111.3 ps and 11.4 ps | O |
 | SLVT share of cells | at most 28% | 0.9% | O |
 | static IR drop per rail, SRAMs at 2 mW | at most 2% | 1.71% (12.0 mV) on VSS, 1.54% on VDD, fed at every M9 pin | S |
-| Liberty views against flat timing | within 10 ps | 0.0 ps on every arc of the early and late views at SS, TT and FF against derated flat timing; 25.5 ps on one link between two abutted sites (**open**) | O; C, `make column-timing` |
-| hold between abutted sites, 34 ps of chip skew | no violation | +104.8 ps (chain 5 at FF); met up to 138.8 ps of skew | C, `make column-timing` |
+| Liberty views against flat timing | within 10 ps | 0.0 ps on every arc of the early and late views at SS, TT and FF against derated flat timing; 6.9 ps worst on the links between two abutted sites | O; C, `make column-timing` |
+| hold between abutted sites, 34 ps of chip skew | no violation | +107.6 ps (chain 0 at FF); met up to 141.6 ps of skew | C, `make column-timing` |
 | opposite-edge pin offsets, keep-out | exactly equal; no cell or M1 to M4 metal | equal; keep-out empty | O |
 | scan | every chain shifts | 8 chains, 14,425 flops, 2,244 bits each without error | O |
 | clock gating on idle lanes | gates shut while idle | 16 gates shut while idle and pulsing while busy in all 11 runs | O, `make clock-gates` |
 | column of sixteen | ring, resets and streams work across the column | every site bit-exact with its own configuration, hop addressing, resets | C, `make column` |
-| DRC, routing | no marker | 0 router markers; 0 deck violations on the default draw and three more seeds | S |
+| DRC, routing | no marker | 0 router markers; 0 deck violations | S |
 | mutants | 85% of 30 and 70% of 20 | 90% and 80% | S |
 | coverage | 90% of lines and branches | 99.6% and 99.4% | S |
 | power at TT on the workload | no limit | 76.3 mW (register files 32.8, clock 8.0, leakage 0.6) | S |
 
 ## What is closed and what is open
 
-Closed, each with a passing run or check in the release build:
+Closed, each with a passing run or check in the release 1.1 build:
 
 * the specification, the design review (every case of both rounds names a passing test or run), the reference model
   and its vectors, the full RTL at two lanes (frozen at e16e60d), the self-checking testbench, coverage, mutants,
   the four-state reset check and the clock-gate check;
 * constraints for both modes and the crossings; the flow from synthesis to GDS with a designed clock tree, scan
-  chains ordered along it, hold repaired after global route and an ECO stage on the routed wires;
+  chains ordered along it, one protected port cell beside every signal pin, hold repaired after global route and an
+  ECO stage on the routed wires;
 * the own checks: clock insertion and skew, SLVT share, the Liberty views against derated flat timing, the scan
   flush, the floorplan and keep-out, four-state reset and clock gates;
-* the sixteen-site column simulation (`make column`);
+* the column: two abutted sites timed flat and through the views (`make column-timing`), and the sixteen-site
+  column simulation (`make column`);
 * the hand-off views by make, committed in `views/` and compared by the sign-off run, and the integration notes;
-* CI within its 20-minute aim: the rehearsal on a clean clone with an empty environment passed all six steps in
-  1,190 s (commit e2097cf).
+* CI: the rehearsal on a clean clone of fb5e38b with an empty environment passed all six steps in 1,333 s, while a
+  routing run shared the machine (1,190 s on e2097cf with the machine to itself, within the 20-minute aim).
 
-Open:
+Open items and known weaknesses (none is a target that is missed):
 
-* The views agree with flat timing of two abutted sites within 10 ps on every link but `ring_valid`: 25.5 ps at SS,
-  16.6 at TT and 10.6 at FF (`signoff/pending`). A hold buffer sits on the `ring_in_valid` pin net 35 um from the pin,
-  and `ring_out_valid` leaves from an INVx1, so the slew at the receiving pin is far from the ideal edge of the views'
-  scalar check arcs. Two fixes are open: in the routing stage (hold buffers behind the port buffer, a buffer of fixed
-  strength at every output), which needs a new route, or in the views, whose check arcs would become tables against
-  the input transition, which the model writer does not produce.
-* The routing stage's output buffers take the internal loads of 57 outputs with them, and the ECO stage buffers
-  those ports again for the port alone. The procedure is fixed only in the ECO stage, since a change to the routing
-  stage's script reruns routing.
+* The ECO's detailed route stops with DRT-1231 on the scan-enable pin of one assembler flop, on a net that the ECO
+  does not touch. The make rule then routes that pin's net again from its guides in a new session, which gives 0
+  violations; it happened on both builds of this layout. The router raises DRT-1231 when the window that takes a net
+  holds the pin but none of its access points; why it does so only in the ECO's pass was not found.
 * The Liberty check measures the views at the conditions that the derate step used, so it shows that the files are
   right rather than measuring them independently; the two-site timing is the independent test.
 * Seven mutants survive the command's draw. None changes a port under legal input (`runs/2026-12-21-function.rst`),
   and the three that hold a clock gate open fail the own clock-gate check.
 * The static drop of 1.71% leaves 0.29% of the 2% per rail to the chip's grid. The run counts each register file at
   8.2 mW (its Liberty power and the 2 mW that the limits add), where the requirements take 2 mW.
-* Hold at FF is +5.4 ps, on paths into the register files, whose timing rests on their typical-only view.
+* Hold at FF is +2.9 ps on a ring input path, which the -60 ps neighbour allowance sets, and +6.8 ps in shift mode
+  on a path into a register file, whose timing rests on its typical-only view.
 * The register comparison with the RTL proves all but 15 of 43,893 points, which rest on 20,000 random cycles. The
-  DRC deck checks 65 of the 325 windows a run; four draws were run.
+  DRC deck checks 65 of the 325 windows a run; on this layout only the default draw was run (release 1.0's layout
+  passed four draws).
 
 ## Size
 
 The planned size is the frozen RTL's 113,468 synthesized cells at two lanes (16,066.8 um2 with the register files);
 the first estimate was 50,000. The `cells` setting of the specification's limits (100,000) is the base of the
-command's size check, not the plan. The routed block has 112,594 cells (16,267 um2 of cells, 57.6% utilization
+command's size check, not the plan. The routed block has 112,568 cells (16,265 um2 of cells, 57.6% utilization
 with taps and register files) in the frozen outline of 249.588 x 126.900 um.
 
 ## Using the repository
