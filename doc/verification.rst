@@ -96,4 +96,8 @@ cells in three, the Liberty check on an SS view with one setup arc raised by 50 
 pass's views and as 50.0 ps on the release's), the scan flush with one scan enable tied low, the clock-gate check on
 the RTL with the output unit's lane enable held at 1, the column simulation on a wrong expected word and on a
 controller that addresses the wrong hop, and the column timing with 150 ps of skew between the sites.
+Two guards inside the flow stop a stage rather than report: the port check of the routing and ECO stages
+(``check_ports`` in ``flow/scripts/ports.tcl``) failed on the first port-cell routing database, whose 256 port-cell
+supply pins were on no net, and the ECO route's violation count read 49 from a router report with 49 shorts and 0
+from a clean one (run record "Port cells and release 1.1").
 A miss of an own check stands in ``signoff/pending`` under the script's name.

@@ -160,7 +160,9 @@ output hold func FF 0.051844  ``u_output/lanes[0].data_out[0]`` to ``out_data[0]
 Against release 1.0: setup +18.0 to +17.3 ps, hold +5.4 to +2.9 ps (the worst hold path is now a ring input with its
 -60 ps neighbour allowance: the ECO repairs to 3 ps at FF on its own extraction, and the sign-off extraction reads
 0.1 ps less), cell area 16,266.9 to 16,264.5 um2, 112,594 to 112,568 placed cells, wire 405,126 to 404,066 um,
-power 76.27 mW both, IR drop 1.71% on VSS and 1.54% on VDD both, DRC 0 on the default draw.
+power 76.27 mW both, IR drop 1.71% on VSS and 1.54% on VDD both. The DRC deck found 0 violations on the default
+draw and on three more (``signoff run --only drc --seed N -j 3`` for N = 1, 2, 3 on the same build, 948 to 960 s
+each, run side by side after the release run: ``PASS  drc  3 of 3 items passed``).
 
 Release run
 -----------

@@ -174,11 +174,12 @@ by ``signoff run --record``.
      - ``2026-12-22-port-cells-release.rst``
    * - release 1.1 build, commit fb5e38b
      - e16e60d
-     - GDS, ``make signoff``: SIGNOFF PASS, every own check PASS; ``make column-timing`` PASS (6.9 ps)
+     - GDS, ``make signoff``: SIGNOFF PASS, every own check PASS; ``make column-timing`` PASS (6.9 ps);
+       release run SIGNOFF PASS (30 passed)
      - +17.3
      - 0
      - +2.9
      - 0
-     - 0 (router), 0 (deck)
+     - 0 (router), 0 (deck, four seeds)
      - 16,265
      - ``2026-12-22-port-cells-release.rst``
