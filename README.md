@@ -68,8 +68,9 @@ Closed, each with a passing run or check in the release 1.1 build:
 * the column: two abutted sites timed flat and through the views (`make column-timing`), and the sixteen-site
   column simulation (`make column`);
 * the hand-off views by make, committed in `views/` and compared by the sign-off run, and the integration notes;
-* CI: the rehearsal on a clean clone of fb5e38b with an empty environment passed all six steps in 1,333 s, while a
-  routing run shared the machine (1,190 s on e2097cf with the machine to itself, within the 20-minute aim).
+* CI: rehearsals on clean clones with an empty environment passed all six steps on fb5e38b (1,333 s, while a
+  routing run shared the machine) and on 09a92ec (1,299 s, beside three DRC runs); on e2097cf, with the machine to
+  itself, 1,190 s, within the 20-minute aim.
 
 Open items and known weaknesses (none is a target that is missed):
 
