@@ -13,9 +13,9 @@ macro of 249.588 x 126.900 um, which the chip places sixteen times in one column
 
 Release 1.1 is commit fb5e38b, built from a clean checkout to GDS and the hand-off views by
 `make signoff SIGNOFF_FLAGS=--record` (the clone was moved forward from 64c7f78 on the way; every stage from routing
-on ran at fb5e38b, and no input of the earlier ones differs), which gave **SIGNOFF PASS** (29 checks passed) and every own check PASS, then
-`signoff run --release` on the same build, which gave **SIGNOFF PASS** with the release bars (30 checks
-passed). On the same build the two abutted sites' timing passes: the views agree with flat timing within 6.9 ps on
+on ran at fb5e38b, and no input of the earlier ones differs), which gave **SIGNOFF PASS** (29 checks passed) and
+every own check PASS, then `signoff run --release` on the same build, which gave **SIGNOFF PASS** with the release
+bars (30 checks passed). On the same build the two abutted sites' timing passes: the views agree with flat timing within 6.9 ps on
 every link, mode and corner (`make column-timing`). The design is signed off: no target is open
 (`runs/2026-12-22-port-cells-release.rst`).
 
