@@ -90,3 +90,10 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset pin, released by u_ring_reset_sync on ring_clk"
+
+# SUPPLY DROP
+# The block keeps half of the requirements' 2% static drop, and the chip, whose drop adds to it,
+# keeps the other half. The included limits already set ir_drop_pct, so the tighter bar is a goal.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
