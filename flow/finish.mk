@@ -146,7 +146,8 @@ FINISH_OWN_CHECKS = \
   $(PYTHON) scripts/check_vt_share.py $(FLOW_BUILD)/final.v || status=1; \
   $(PYTHON) scripts/check_liberty.py --views $(FINISH_VIEWS) --netlist $(FLOW_BUILD)/final.v \
     --spef $(FLOW_BUILD)/final.spef --work $(FINISH_CHECKS)/liberty || status=1; \
-  $(PYTHON) scripts/check_scan.py --netlist $(FLOW_BUILD)/final.v --work $(FINISH_CHECKS)/scan || status=1;
+  $(PYTHON) scripts/check_scan.py --netlist $(FLOW_BUILD)/final.v --work $(FINISH_CHECKS)/scan || status=1; \
+  CHECK_DB=$(FLOW_BUILD)/final.odb openroad -no_init -exit $(FLOW_ROOT)/scripts/check_spares.tcl || status=1;
 
 own-checks: final views
 	@mkdir -p $(FINISH_CHECKS)
@@ -166,3 +167,10 @@ SIGNOFF_FLAGS ?=
 signoff: final views
 	@mkdir -p $(FINISH_CHECKS)
 	@status=0; $(SIGNOFF) run $(CONFIG) -j $(FINISH_CORES) $(SIGNOFF_FLAGS) || status=1; $(FINISH_OWN_CHECKS) exit $$status
+
+# SPARE CHECK ON FAULTY DATABASES
+# The spare check of the own checks, seen failing on a copy of the final database with one cluster
+# removed and on one with one spare connected.
+.PHONY: spare-check-faults
+spare-check-faults: $(FLOW_BUILD)/final.odb
+	sh scripts/spare_check_faults.sh $(FLOW_BUILD)/final.odb $(FINISH_CHECKS)/spare_faults

@@ -38,7 +38,7 @@ FLOW_INPUTS_4_pins       = $(FLOW_SCRIPTS)/pins.tcl
 FLOW_INPUTS_5_pdn        = $(FLOW_SCRIPTS)/pdn.tcl
 FLOW_INPUTS_6_scan       = $(FLOW_SCRIPTS)/scan.tcl
 FLOW_INPUTS_7_1_global   = $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/stitch.tcl $(FLOW_SCRIPTS)/scan_util.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC_FILES)
-FLOW_INPUTS_7_place      = $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC_FILES)
+FLOW_INPUTS_7_place      = $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/spare_plan.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC_FILES)
 
 # SYNTHESIS
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.inputs

@@ -400,6 +400,10 @@ set scan_flops {}
 set stitched 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    # An unused spare flop, with its output open, belongs to no chain.
+    if {[string match spare_* [$inst getName]] && [[$inst findITerm QN] getNet] eq "NULL"} {
+      continue
+    }
     lappend scan_flops $inst
     if {[[$inst findITerm SI] getNet] ne "NULL"} {
       incr stitched

@@ -76,7 +76,9 @@ def trace_chains(instances, aliases):
                 found += reachable(pins.get("Y"), end, parity ^ int(bool(INVERTER.match(cell))), visited)
         return found
 
-    flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
+    # An unused spare flop, with its output open, belongs to no chain.
+    flops = {name for name, (cell, pins) in instances.items()
+             if SCAN_FLOP.match(cell) and not (name.startswith("spare_") and "QN" not in pins)}
     chains = []
     seen = set()
     for chain in range(CHAINS):

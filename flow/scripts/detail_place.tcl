@@ -16,6 +16,11 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
 
+# SPARE CELLS
+# Inserted after global placement, so the timing-driven placement of the function is not
+# disturbed, and ahead of repair so that detailed placement moves the function's cells off them.
+source $::env(FLOW_SCRIPTS)/spares.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

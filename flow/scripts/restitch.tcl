@@ -96,7 +96,8 @@ proc tree_order {entries depth} {
 
 set flop_clock {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} {
+  # Spare flops join no chain, and their clock pin is on a tie net that clock_port cannot follow.
+  if {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set flop_clock $inst [clock_port [[$inst findITerm CLK] getNet]]
   }
 }

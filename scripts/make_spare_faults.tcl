@@ -1,0 +1,32 @@
+# Writes a faulty copy of a database for the spare check to fail on. FAULT=cluster_removed takes
+# out cluster 005; FAULT=spare_connected connects the NAND2 of cluster 010 (its output drives a
+# new net, and its input A is moved off the tie onto that net).
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+switch -- $::env(FAULT) {
+  cluster_removed {
+    foreach net [list [$block findNet spare_005_low] [$block findNet spare_005_high]] {
+      $net setDoNotTouch 0
+    }
+    foreach inst [$block getInsts] {
+      if {[string match spare_005_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  spare_connected {
+    set inst [$block findInst spare_010_nand2]
+    [$block findNet spare_010_low] setDoNotTouch 0
+    $inst setDoNotTouch 0
+    set net [odb::dbNet_create $block spare_fault_net]
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+    $inst setDoNotTouch 1
+  }
+  default {
+    error "unknown fault $::env(FAULT)"
+  }
+}
+write_db $::env(FAULT_DB)
