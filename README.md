@@ -23,6 +23,31 @@ Release 1.0 (commit 77fbf6a) had left that comparison open at 25.5 ps on the `ri
 1.1 gives every signal pin one port cell beside it, which the later repairs leave alone. Later commits change only
 the README, documents, run records, and the script that measures the integration notes' clock table.
 
+## Main after release 1.1: release 1.2 under way, not signed off
+
+Main now changes the base layers for release 1.2, which is not yet built or signed off. The figures in this README
+stay those of release 1.1, which remains buildable from fb5e38b (`git checkout fb5e38b && make signoff`).
+
+* Spare cells for metal-only changes (`flow/scripts/spares.tcl`, plan in `flow/scripts/spare_plan.tcl`): 110
+  clusters of 13 cells each (1,430 cells, 1.3% of the placed cells), inserted after global placement on a diamond
+  lattice, each with an SDFHx1 and a DFFASRHQNx1 flop, NAND2x1, NOR2x1, INVx1, INVx2, two BUFx2, AOI22x1, OAI22x1,
+  XOR2x1 and a TIELO/TIEHI pair that holds every spare input; outputs open. The combinational spares and the tie
+  nets are dont_touch; the flops are not (the clock tree builder stops on a dont_touch flop) and join no scan chain.
+  The spare check (`scripts/check_spares.tcl`, in `make own-checks`) passed on the placed database of this flow:
+  control logic within 8.78 um of a cluster (limit 10), every row position within 19.04 um (limit 20). It was seen
+  failing on a copy with cluster 005 removed and on one with a spare connected (`make spare-check-faults`). A used
+  spare must be named in `flow/spares_used.txt`.
+* Supply grid (`flow/scripts/pdn.tcl`): M8 and M9 straps at the rules' largest width of 2.0 um, the M8 pitch of
+  6.345 um dividing the site height; M5 strap pairs at the row ends beside the register files; the register files'
+  macro grid gets its own M6 and M7. On the release 1.1 layout with only the grid rebuilt, the sign-off drop scripts
+  read 3.34 mV (0.48%) on VDD and 3.56 mV (0.51%) on VSS, against 10.8 and 12.0 mV; these are prototype figures, not
+  a sign-off run. The configuration adds a goal of at most 1.0% drop per rail, under the limits' 2%.
+* A bump-fed drop estimate (`signoff/pinios_cpr_bumps.toml`, written by `scripts/make_bump_config.py` for an assumed
+  bump pattern) is kept out of the sign-off configuration.
+
+Not yet done for release 1.2: the routed layout, the sign-off run with the new grid and spares, the views, the run
+record and the integration notes' spare map and drop figures.
+
 ## Targets and results
 
 Figures are from the release 1.1 build (`runs/2026-12-22-port-cells-release.rst`): its
