@@ -45,7 +45,8 @@ stay those of release 1.1, which remains buildable from fb5e38b (`git checkout f
 * A bump-fed drop estimate (`signoff/pinios_cpr_bumps.toml`, written by `scripts/make_bump_config.py` for an assumed
   bump pattern) is kept out of the sign-off configuration.
 
-Not yet done for release 1.2: the routed layout, the sign-off run with the new grid and spares, the views, the run
+A CI rehearsal on a clean clone of 7c8ee5c with an empty environment passed all six steps (1,205 s, beside a
+clock-tree run). Not yet done for release 1.2: the routed layout, the sign-off run with the new grid and spares, the views, the run
 record and the integration notes' spare map and drop figures.
 
 ## Targets and results
