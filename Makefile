@@ -47,12 +47,16 @@ FINISH_OWN_CHECKS += \
 
 # LAYOUT PICTURE
 # runs/img/route.png (for the run records) and runs/img/route_small.png (for the README) are
-# generated here from the routed database and committed with the run records.
+# generated here from the routed database and committed with the run records, with
+# runs/img/spares_grid.png (spare clusters marked over the supply grid up to M7) and
+# runs/img/grid_top.png (the grid up to M9 around the register files).
 picture: $(FLOW_BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen BLOCK_DIR=$(FLOW_BUILD) PICTURE_RESOLUTION=0.3 PICTURE_FILE=$(FLOW_ROOT)/runs/img/route.png \
 	  openroad -no_init -exit $(FLOW_ROOT)/flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen BLOCK_DIR=$(FLOW_BUILD) PICTURE_RESOLUTION=0.8 PICTURE_FILE=$(FLOW_ROOT)/runs/img/route_small.png \
 	  openroad -no_init -exit $(FLOW_ROOT)/flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen BLOCK_DIR=$(FLOW_BUILD) PICTURE_RESOLUTION=0.3 PICTURE_FILE=$(FLOW_ROOT)/runs/img/spares_grid.png \
+	  PICTURE_TOP_RESOLUTION=0.08 PICTURE_TOP_FILE=$(FLOW_ROOT)/runs/img/grid_top.png openroad -no_init -exit $(FLOW_ROOT)/flow/scripts/picture_spares.tcl
 
 clean:
 	rm -rf build/*

@@ -174,3 +174,23 @@ signoff: final views
 .PHONY: spare-check-faults
 spare-check-faults: $(FLOW_BUILD)/final.odb
 	sh scripts/spare_check_faults.sh $(FLOW_BUILD)/final.odb $(FINISH_CHECKS)/spare_faults
+
+# SPARE REACH AND FIX COST
+# Each clk control register's setup slack at the slow corner with its D net led through one and
+# through two buffers of the nearest cluster, on placement-estimated parasitics of the final
+# database (scripts/report_spare_reach.tcl). A report, not a check.
+.PHONY: spare-reach
+spare-reach: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FINISH_CHECKS)
+	$(FINISH_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/report_spare_reach.tcl RUN_LOG_NAME_STEM=12_spare_reach \
+	  CHECK_DB=$(FLOW_BUILD)/final.odb
+	grep -A1000 '^spare fix cost' $(FINISH_LOGS)/12_spare_reach.log > $(FINISH_CHECKS)/spare_reach.txt
+	grep -q '^non-negative setup slack:' $(FINISH_CHECKS)/spare_reach.txt
+
+# SPARE MAP
+# One line per spare cluster of the final database, for the integration notes.
+.PHONY: spare-map
+spare-map: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FINISH_CHECKS)
+	CHECK_DB=$(FLOW_BUILD)/final.odb MAP_FILE=$(FINISH_CHECKS)/spare_map.csv \
+	  openroad -no_init -exit $(FLOW_ROOT)/scripts/report_spare_map.tcl
