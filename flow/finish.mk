@@ -170,7 +170,8 @@ signoff: final views
 
 # SPARE CHECK ON FAULTY DATABASES
 # The spare check of the own checks, seen failing on a copy of the final database with one cluster
-# removed and on one with one spare connected.
+# removed, on one with one spare connected, and on one with a ring register moved far from every
+# cluster.
 .PHONY: spare-check-faults
 spare-check-faults: $(FLOW_BUILD)/final.odb
 	sh scripts/spare_check_faults.sh $(FLOW_BUILD)/final.odb $(FINISH_CHECKS)/spare_faults

@@ -365,9 +365,18 @@ proc report_reach {region worst limit count} {
   }
 }
 
-# The control cells are those of the plan, at their places in this database.
+# The control cells are those of the plan, at their places in this database: the control logic of
+# the placed netlist. The hold buffers and port cells that the flow adds after the spares are
+# measured too and reported beside it, but do not gate: they are delay pads and pin buffers, which
+# a logic change does not rebuild, and the port cells stand in the edge margin that spares keep out of.
+proc inserted_after_plan {name} {
+  return [regexp {(^|/)(hold\d+|port_buffer_\d+)$} $name]
+}
 set worst {}
 set count 0
+set worst_inserted {}
+set count_inserted 0
+set far_inserted 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![spare_is_control [$inst getName] [$master getName]]} {
@@ -377,12 +386,25 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   lassign [nearest [by_height $y] $x] distance index
+  if {[inserted_after_plan [$inst getName]]} {
+    if {![llength $worst_inserted] || $distance > [lindex $worst_inserted 0]} {
+      set worst_inserted [list $distance $x $y [$inst getName] $index]
+    }
+    incr count_inserted
+    incr far_inserted [expr {$distance > round($spare_reach_refined * $dbu)}]
+    continue
+  }
   if {![llength $worst] || $distance > [lindex $worst 0]} {
     set worst [list $distance $x $y [$inst getName] $index]
   }
   incr count
 }
 report_reach "control logic" $worst $spare_reach_refined $count
+if {[llength $worst_inserted]} {
+  lassign $worst_inserted distance x y where index
+  puts [format "reach hold buffers and port cells added to the control logic after the plan (not gated): %d cells, %d beyond %s um, worst %s um at (%s, %s) %s, nearest cluster %s" \
+    $count_inserted $far_inserted $spare_reach_refined [um $distance] [um $x] [um $y] $where $index]
+}
 
 # Row positions on a 1 um grid. Rows stop at the macro halos and do not enter the keep-out.
 set worst {}

@@ -1,6 +1,8 @@
 # Writes a faulty copy of a database for the spare check to fail on. FAULT=cluster_removed takes
 # out cluster 005; FAULT=spare_connected connects the NAND2 of cluster 010 (its output drives a
-# new net, and its input A is moved off the tie onto that net).
+# new net, and its input A is moved off the tie onto that net); FAULT=control_far moves the first flop
+# of the ring in the database's order to the middle of the core, about
+# 19 um from the nearest cluster, so that only the reach over the control logic fails.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 switch -- $::env(FAULT) {
@@ -24,6 +26,19 @@ switch -- $::env(FAULT) {
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $net
     $inst setDoNotTouch 1
+  }
+  control_far {
+    set inst NULL
+    foreach candidate [$block getInsts] {
+      if {[string match u_ring/* [$candidate getName]] && [regexp {^(SDF|DFF)} [[$candidate getMaster] getName]]} {
+        set inst $candidate
+        break
+      }
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round(95.0 * $dbu)}] [expr {round(75.33 * $dbu)}]
+    puts "moved [$inst getName]"
   }
   default {
     error "unknown fault $::env(FAULT)"

@@ -1,12 +1,12 @@
 #!/bin/sh
-# The spare check on two faulty copies of a database (scripts/make_spare_faults.tcl). It passes
+# The spare check on three faulty copies of a database (scripts/make_spare_faults.tcl). It passes
 # only when the check fails on each copy.
 set -u
 db=$1
 dir=$2
 mkdir -p "$dir"
 status=0
-for fault in cluster_removed spare_connected; do
+for fault in cluster_removed spare_connected control_far; do
   rm -f "$dir/$fault.odb"
   CHECK_DB=$db FAULT=$fault FAULT_DB=$dir/$fault.odb openroad -no_init -exit "$(dirname "$0")/make_spare_faults.tcl" \
     > "$dir/make_$fault.log" 2>&1
@@ -22,5 +22,5 @@ for fault in cluster_removed spare_connected; do
     echo "SPARE FAULTS FAIL: the spare check did not fail on $fault"; status=1
   fi
 done
-[ $status -eq 0 ] && echo "SPARE FAULTS PASS: the spare check failed on both faulty databases"
+[ $status -eq 0 ] && echo "SPARE FAULTS PASS: the spare check failed on all three faulty databases"
 exit $status
