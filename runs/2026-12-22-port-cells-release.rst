@@ -93,31 +93,31 @@ database differs from the port-cell build's in 348 bytes of internal lists, with
 via count and violation history, and the views that both builds made are identical, so the committed views
 (commit 6c492e6) passed ``rebuilt``.
 
-The picture (``make picture`` on this build) is the routed block of release 1.1; release 1.0's is kept as
+The picture (``make picture`` on this build, kept as ``img/route_release_1_1.png`` since release 1.2) is the routed block of release 1.1; release 1.0's is kept as
 ``img/route_release_1_0.png``.
 
-.. image:: img/route.png
+.. image:: img/route_release_1_1.png
 
-==================  ===========  ==========  ======================================================================
-stage               time         peak memory what it did
-==================  ===========  ==========  ======================================================================
-synthesis           242 s        0.6 GB      113,464 cells
-floorplan to scan   69 s         1.2 GB      frozen outline, grid, 8 chains
-global placement    588 s        1.8 GB      timing-driven, stitching
-detailed placement  177 s        1.8 GB      ties per load, repair
-clock tree          390 s        2.5 GB      tree, scan order along it, setup repair
-shift-mode hold     65 s         1.8 GB      hold buffers on scan paths
-routing             1,872 s      20.3 GB     128 port cells, global route, repair (416 hold buffers), fill,
-                                             detailed route (28,859, 3,049, 1,813, 48, 6, 3, 3, 0 violations)
-ECO                 54 + 166 s   3.8 GB      extraction; 5 hold buffers and 1 slew buffer, 9 nets to route again
-ECO route           455 + 649 s  18.3 GB     stopped with DRT-1231 at the same pin as above; routed again in a new
-                                             session with ``net10136`` rerouted: 0 violations, 0 antenna
-final               172 s        3.4 GB      final database, GDS, netlist, extraction, SDC
-views               63 to 68 s   2.1 GB      abstract, late and early models at SS, TT and FF, then 78 to 94 s
-                                             each to move them onto the derated block timing
-sign-off run        about 790 s              ``signoff run -j 12 --record``
-own checks          about 780 s              clock tree, SLVT, Liberty, scan, floorplan, four-state, clock gates
-==================  ===========  ==========  ======================================================================
+==================  ===========  ===========  ======================================================================
+stage               time         peak memory  what it did
+==================  ===========  ===========  ======================================================================
+synthesis           242 s        0.6 GB       113,464 cells
+floorplan to scan   69 s         1.2 GB       frozen outline, grid, 8 chains
+global placement    588 s        1.8 GB       timing-driven, stitching
+detailed placement  177 s        1.8 GB       ties per load, repair
+clock tree          390 s        2.5 GB       tree, scan order along it, setup repair
+shift-mode hold     65 s         1.8 GB       hold buffers on scan paths
+routing             1,872 s      20.3 GB      128 port cells, global route, repair (416 hold buffers), fill,
+                                              detailed route (28,859, 3,049, 1,813, 48, 6, 3, 3, 0 violations)
+ECO                 54 + 166 s   3.8 GB       extraction; 5 hold buffers and 1 slew buffer, 9 nets to route again
+ECO route           455 + 649 s  18.3 GB      stopped with DRT-1231 at the same pin as above; routed again in a new
+                                              session with ``net10136`` rerouted: 0 violations, 0 antenna
+final               172 s        3.4 GB       final database, GDS, netlist, extraction, SDC
+views               63 to 68 s   2.1 GB       abstract, late and early models at SS, TT and FF, then 78 to 94 s
+                                              each to move them onto the derated block timing
+sign-off run        about 790 s               ``signoff run -j 12 --record``
+own checks          about 780 s               clock tree, SLVT, Liberty, scan, floorplan, four-state, clock gates
+==================  ===========  ===========  ======================================================================
 
 The routing stage ran while the CI rehearsal shared the machine, and the stages up to the tree while the port-cell
 build routed; each stage ran with its own pinned thread count (6 up to placement, 12 from the tree on).
@@ -147,15 +147,15 @@ func south_early hold scan[7], limit 10), skew 34 ps, 0 problems, 349 s``.
 
 Worst paths of the sign-off run (ns; the command's slack items):
 
-==================  ========  ==========================================================================================
-item                slack     path
-==================  ========  ==========================================================================================
-setup func SS       0.017293  ``u_rotator/lanes[0].u_multiply/rotated[23]`` to ``u_ifft/u_stage1/lanes[0].late[34]``
-hold func FF        0.00287   ``ring_in_data[1]`` to ``u_ring/packet_address[1]``
-hold func SS        0.031392  ``u_ifft/u_stage3/lanes[0].result[26]`` to ``u_output/lanes[0].sample[26]``
-hold shift FF       0.006784  ``u_fft/u_stage3/lanes[1].result[0]`` to ``u_delay_buffer/u_bank3/u_macro/wdata_in[32]``
-output hold func FF 0.051844  ``u_output/lanes[0].data_out[0]`` to ``out_data[0]``
-==================  ========  ==========================================================================================
+===================  ========  ==========================================================================================
+item                 slack     path
+===================  ========  ==========================================================================================
+setup func SS        0.017293  ``u_rotator/lanes[0].u_multiply/rotated[23]`` to ``u_ifft/u_stage1/lanes[0].late[34]``
+hold func FF         0.00287   ``ring_in_data[1]`` to ``u_ring/packet_address[1]``
+hold func SS         0.031392  ``u_ifft/u_stage3/lanes[0].result[26]`` to ``u_output/lanes[0].sample[26]``
+hold shift FF        0.006784  ``u_fft/u_stage3/lanes[1].result[0]`` to ``u_delay_buffer/u_bank3/u_macro/wdata_in[32]``
+output hold func FF  0.051844  ``u_output/lanes[0].data_out[0]`` to ``out_data[0]``
+===================  ========  ==========================================================================================
 
 Against release 1.0: setup +18.0 to +17.3 ps, hold +5.4 to +2.9 ps (the worst hold path is now a ring input with its
 -60 ps neighbour allowance: the ECO repairs to 3 ps at FF on its own extraction, and the sign-off extraction reads

@@ -183,3 +183,15 @@ by ``signoff run --record``.
      - 0 (router), 0 (deck, four seeds)
      - 16,265
      - ``2026-12-22-port-cells-release.rst``
+   * - release 1.2 build, commit cab9741 (grid and spare cells)
+     - e16e60d
+     - GDS, ``make signoff``: SIGNOFF PASS (drop goal 0.51% of at most 1.0%), every own check PASS (spare check
+       after its change to the plan's control cells); release run SIGNOFF PASS (30 passed); ``make column-timing``
+       PASS (7.0 ps); bump-fed drop 1.46% (estimate)
+     - +16.1
+     - 0
+     - +2.9
+     - 0
+     - 0 (router), 0 (deck, four seeds)
+     - 16,452
+     - ``2026-12-22-release-1-2.rst``

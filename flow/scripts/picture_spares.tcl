@@ -1,5 +1,5 @@
 # Layout picture of the spare clusters over the supply grid. In this scratch session (the database
-# is not written back) every standard cell but the spares is removed, signal wires are hidden, and
+# is not written back, so dont_touch is cleared) every standard cell but the spares is removed, signal wires are hidden, and
 # each cluster gets a 5 um square M3 obstruction as a marker (M3 carries almost no supply metal), since a cluster of 3.3 x 0.54 um
 # is a few pixels at this scale. The rails and vias below M5 are hidden too, and in the first
 # picture also M8 and M9, which would cover the markers.
@@ -7,11 +7,15 @@ read_db $::env(BLOCK_DIR)/final.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clusters {}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d{3})_} [$inst getName] -> index]} {
     set box [$inst getBBox]
     dict lappend clusters $index [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   } elseif {![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }
