@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, before design work, and a second time later from
-the same two documents. Each row below is a fault that a reviewer showed with a worked case. The fix is in the
+The plan was reviewed from the requirements and the plan alone, before design work, a second time later from
+the same two documents, and a third time for release 1.2. Each row below is a fault that a reviewer showed with a worked case. The fix is in the
 specification, the RTL and the reference model; the last column names the test or run that covers it. Model tests
 are in the reference model's test file, testbench runs are named by their ``+test=`` argument.
 
@@ -122,3 +122,52 @@ Second review
        node ignores writes in packets of the wrong length.
      - bench run ``ring_reset`` (a packet in the first cycle after reset is dropped whole) and ``ring_traffic``
        (packets of two and four bytes change nothing)
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 (spare cells and the block's share of the static drop) was reviewed from the requirements
+and the plan alone, in one pass across operation, limits and budgets. The fixes are in the power grid, the spare
+cells and the integration notes; the function does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The sign-off run feeds every M9 strap as an ideal source, so the drop along the block's own M9 falls in the
+       chip's share. At 76 mW in 0.0317 mm2 (2.4 W/mm2), leaving the chip 1.0% does not make 2% in all if M9 stays
+       as in release 1.1.
+     - medium, high with bumps 50 um apart or coarser
+     - M8 and M9, which carry no signals, are 2.0 um wide (the widest that the rules allow) over the whole block, on
+       pitches that repeat in every site. A second drop run, fed at a stated bump pattern, gives the chip an
+       estimate from bump to cell, with the current per M9 strap.
+     - the sign-off run's drop fed at the M9 pins, and the same run fed at the assumed bumps
+       (``signoff/pinios_cpr_bumps.toml``) on the release 1.1 and release 1.2 builds, both in the run record
+       "Release 1.2" and in the integration notes with the assumption
+   * - 2
+     - The drop is counted at 8.2 mW per register file (its Liberty power plus the 2 mW of the limits), where the
+       requirements take 2 mW: about four times the current at the point that sets the VDD figure, so the grid
+       over the register files may be sized for a load nobody set.
+     - low to medium
+     - The count stays, since the sign-off command adds to the kit's Liberty; it is conservative. The integration
+       notes state it beside every drop figure, and the grid was changed where the drop map put the drop, layer by
+       layer, not only at the register files.
+     - the sign-off run's power report (the register files' counted power) and the drop per rail with its worst
+       point, before and after, in the run record "Release 1.2"
+   * - 3
+     - A spare 20 um away adds about 40 um of wire out and back, about 70 to 80 ps a gate at SS with a small driver,
+       and a metal-only change cannot resize cells, so control paths with less slack cannot use the spares.
+     - medium
+     - Clusters within about 10 um of every row position over the ``clk`` control logic (the delay buffer's
+       control in the channel included) and 20 um elsewhere, with two ``BUFx2`` and gates of x1 or x2 drive in each;
+       the specification states what a one- and a two-gate fix costs.
+     - the own spare check (``make own-checks``: kinds, ties, reach by region), seen failing on faulty databases
+       (``make spare-check-faults``); the fix cost on every ``clk`` control register and the count of those that
+       keep non-negative slack (``make spare-reach``) in the run record "Release 1.2". The metal-only change of a
+       later release through the spares is not yet made.

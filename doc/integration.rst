@@ -6,9 +6,10 @@ is one band slice. Its samples come from the channelizer on its west side and le
 side. Neighbouring sites share only the configuration ring and the scan chains, which pass from site to site through
 abutted pins. What the ports and registers do is specified in the Pinios-CPR interface.
 
-Every figure below names the run it comes from. Unless a figure says otherwise it is from the release 1.1 build (run
-record "Port cells and release 1.1"), either from its sign-off run or measured on its routed database by the scripts
-named. Release 1.1 keeps release 1.0's placement and clock tree: only the routing stage and what follows changed.
+Every figure below names the run it comes from. Unless a figure says otherwise it is from the release 1.2 build (run
+record "Release 1.2"), either from its sign-off run or measured on its routed database by the scripts named.
+Release 1.2 changes the supply grid and adds spare cells; the function, the outline and the signal pins are those
+of release 1.1, and placement, the clock tree and routing were run again.
 
 Placement
 ---------
@@ -30,8 +31,8 @@ Pins
 ----
 
 The LEF abstract (``pinios_cpr.lef``) is the reference for pin geometry. The table gives the lower or left edge of
-each pin shape in site coordinates, from the abstract of the release 1.1 build (the same as in release 1.0 and the
-frozen-RTL pass).
+each pin shape in site coordinates, from the abstract of the release 1.2 build (the signal pins are the same as in
+releases 1.0 and 1.1 and the frozen-RTL pass).
 West and east pins are M4 shapes 0.192 um deep and 0.024 um tall, north and south pins are M5 shapes 0.024 um wide
 and 0.192 um deep. Directions, widths and clocks are in the Ports section of the Pinios-CPR interface.
 
@@ -63,12 +64,12 @@ Port cells
 ~~~~~~~~~~
 
 Every signal pin, all but ``clk`` and ``ring_clk``, has one port cell inside the macro: a ``BUFx4_ASAP7_75t_L``
-within 8 um of the pin (within 3 um for all but ``scan_out[3]``, whose pin lies below a register file's keep-out at
-the south edge, so that its cell sits 7.7 um away). An input pin drives its port cell alone, and an output pin is
+within 8 um of the pin (in the release 1.1 build, within 3 um for all but ``scan_out[3]``, whose pin lies below a
+register file's keep-out at the south edge, so that its cell sat 7.7 um away; not measured again). An input pin drives its port cell alone, and an output pin is
 driven by its port cell alone, which drives nothing else. The flow sets the cells and the pin nets dont_touch once
 they are placed, so hold and slew repair build behind them (``flow/scripts/ports.tcl``).
 
-* Input pins therefore load the chip with one BUFx4 input and a short wire: 0.68 to 0.70 fF in the SS view.
+* Input pins therefore load the chip with one BUFx4 input and a short wire: 0.68 to 0.73 fF in the SS view.
 * Output pins drive with one BUFx4 in every view. ``ring_out_valid`` at SS, for example, has a rise transition of 17.9 ps
   into 2.9 fF and 74.2 ps into 23.0 fF.
 * The sign-off constraints assume the same cell driving every input and 5 fF on every output. An abutted neighbour
@@ -82,31 +83,32 @@ has a separate tree for each clock, and the chip balances the sixteen ``clk`` pi
 against each other and against the registers of the channelizer and the combiner.
 
 The arrival of the rising edge was measured at every register clock pin and register-file clock pin of the routed
-block with OpenSTA, one corner per session, on the final database and its extracted parasitics of the release 1.1
-build (``scripts/report_clock_insertion.tcl``, which gives release 1.0's table to 0.1 ps on that build). The edge is ideal at the clock pin, with no driving cell, no derate and ``scan_en`` at 0. The sinks are 14,306 registers
+block with OpenSTA, one corner per session, on the final database and its extracted parasitics of the release 1.2
+build (``scripts/report_clock_insertion.tcl``). The edge is ideal at the clock pin, with no driving cell, no derate and ``scan_en`` at 0. The sinks are 14,306 registers
 and the four register files on ``clk`` (the clock gates are part of the tree) and 123 registers on ``ring_clk``.
 Early arrivals are lower than late ones because early paths read the smaller pin capacitance of each cell's range.
 
-Clock insertion in ps, nominal, release 1.1 build:
+Clock insertion in ps, nominal, release 1.2 build:
 
 ============  ======  ===========  =============  ===============  ================
 clock         corner  mean (late)  latest (late)  earliest (late)  earliest (early)
 ============  ======  ===========  =============  ===============  ================
-``clk``       SS      241.6        264.6          221.2            210.8
-``clk``       TT      195.4        212.5          178.6            170.7
-``clk``       FF      171.5        185.2          156.7            150.3
-``ring_clk``  SS      84.3         89.9           79.0             74.4
-``ring_clk``  TT      68.8         73.5           63.9             60.6
-``ring_clk``  FF      61.3         65.6           56.4             53.7
+``clk``       SS      256.4        280.0          235.2            225.1
+``clk``       TT      208.8        227.5          191.4            183.9
+``clk``       FF      184.1        199.9          168.9            162.7
+``ring_clk``  SS      84.5         89.7           79.4             74.7
+``ring_clk``  TT      69.1         73.3           64.2             60.9
+``ring_clk``  FF      61.5         65.4           56.7             53.9
 ============  ======  ===========  =============  ===============  ================
 
-The register files' clock pins (``wclk`` and ``rclk`` of each macro share one net) see 255.7 to 264.6 ps at SS,
-203.0 to 212.5 ps at TT and 175.4 to 185.2 ps at FF in the late analysis. These are estimates, because the pin
+The ``clk`` tree is about 15 ps later than in release 1.1 (mean 241.6 ps at SS); the chip balances against this
+table. The register files' clock pins (``wclk`` and ``rclk`` of each macro share one net) see 270.2 to 280.0 ps at
+SS, 217.1 to 227.5 ps at TT and 189.3 to 199.9 ps at FF in the late analysis. These are estimates, because the pin
 capacitance comes from the register file's typical view at all three corners.
 
 The Liberty views hold the same tree. Their ``max_clock_tree_path`` arc is the latest late arrival and their
 ``min_clock_tree_path`` arc the earliest early arrival of the rising edge, equal to the table to 0.1 ps. With the
-sign-off constraints (5% OCV and a BUFx4 driving the pin) the clock tree check reads 286.2 ps insertion and 45.6 ps
+sign-off constraints (5% OCV and a BUFx4 driving the pin) the clock tree check reads 302.4 ps insertion and 47.1 ps
 skew for ``clk`` at SS, against the specification's 350 ps and 80 ps.
 
 The port budgets below are set against the clock at the register whose arrival is nearest the mean. The chip should
@@ -150,7 +152,8 @@ S is derived from the receiving site's own constraints, so that it does not depe
 * The largest pair of insertions on a link was 252.4 ps at the launching site and 259.6 ps at the receiving one
   (chain 0 at SS, frozen-RTL pass), and 5% of each is 25.6 ps, which leaves S = 60 - 25.6 = 34 ps, rounded down.
   At FF the two insertions took 18.4 ps and on ``ring_clk`` 7.7 ps, so SS on ``clk`` sets the figure. In the
-  release 1.1 build the largest pair is 237.6 and 248.6 ps (chain 1 at SS), which leaves 35.7 ps, so S stays 34 ps.
+  release 1.1 build the largest pair was 237.6 and 248.6 ps (chain 1 at SS), which left 35.7 ps; in the release 1.2
+  build it is 252.4 and 263.5 ps (chain 1 at SS), which leaves 34.2 ps, so S stays 34 ps.
 
 S = 34 ps bounds the chip's pin-to-pin skew between neighbouring sites, with the receiving site later, including
 the chip's own OCV on the two branches. ``make column-timing`` times two abutted sites flat with the chip skew set to
@@ -208,7 +211,7 @@ eight chains and 14,425 scan flops. The core flops are split into seven chains o
 west to east, and the ring's flops form chain 7. The reset synchronisers are in no chain, and no chain ends on a
 register that captures a signal from the other clock domain.
 
-Chains of one site and of the column, release 1.1 build:
+Chains of one site and of the column, release 1.2 build (the same as release 1.1):
 
 =====  ============  ==============  ====================  ==================
 chain  clock pin     flops per site  site chain inverting  flops in column
@@ -224,8 +227,8 @@ chain  clock pin     flops per site  site chain inverting  flops in column
 =====  ============  ==============  ====================  ==================
 
 * Within a site the flow orders each chain along the clock tree once the tree is built. The flops of one leaf stay
-  together, the leaves of one branch stay together, and each chain keeps its head and its tail. In the release
-  builds 654 of the 14,425 links change clock leaf.
+  together, the leaves of one branch stay together, and each chain keeps its head and its tail. In the release 1.2
+  build 655 of the 14,425 links change clock leaf (654 in release 1.1).
 * The order is carried in the netlist. From ``scan_in[k]`` each flop's ``QN`` drives the next flop's ``SI``, through
   buffers only, up to ``scan_out[k]``. The DEF has no scan chain section.
 * Because each link leaves from ``QN``, a site chain inverts when its length is odd.
@@ -234,37 +237,107 @@ chain  clock pin     flops per site  site chain inverting  flops in column
   chains invert an even number of times, so no column chain inverts.
 * The longest column chain is 32,704 flops, which takes 327 us to load at 100 MHz.
 
+Spare cells
+-----------
+
+Each site carries spare cells for logic changes in metal only (the specification, section Floorplan, "Spare
+cells"). Counts from the release 1.2 build:
+
+=====================  =====  =========================================================================
+kind                   count  cells
+=====================  =====  =========================================================================
+flops                  220    ``SDFHx1`` (scan flop, one output ``QN``) and ``DFFASRHQNx1`` (asynchronous
+                              set and reset, output ``QN``), one each a cluster
+logic                  990    ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``INVx2``, two ``BUFx2``, ``AOI22x1``,
+                              ``OAI22x1``, ``XOR2x1``, one each a cluster but the buffers
+ties                   220    ``TIELOx1`` and ``TIEHIx1``, one each a cluster, holding the cluster's inputs
+all                    1,430  110 clusters of 13 cells, all LVT, 1.3% of the placed cells
+=====================  =====  =========================================================================
+
+* **Where.** 56 clusters stand on a diamond lattice of 20 um reach over the whole core and 54 more on the points in
+  between wherever ``clk`` control logic lies, so that every row position is within about 10 um of a cluster over
+  the control logic and within about 20 um elsewhere (the own spare check measures both on the final database).
+  ``doc/spare_map.csv`` lists every cluster with its bounding box in site coordinates, generated by
+  ``make spare-map`` from the release 1.2 build. Each cluster is two rows high (0.54 um) and 3.3 um wide.
+* **Names.** ``spare_<nnn>_<kind>``; the tie nets are ``spare_<nnn>_low`` and ``spare_<nnn>_high``.
+* **State.** Every input is on one of the cluster's tie nets (the flops' set and reset high, all else low, the
+  clock pins included) and every output is open. The combinational spares, the tie cells and the tie nets are
+  dont_touch; the flops are fixed in place and join no scan chain.
+* **Using a spare in a metal-only change.** Cut the spare's inputs from its tie net and join them to the new
+  function's nets, and join its output to the load; for a spare flop, cut its clock pin from the tie net and join
+  it to the nearest leaf net of the clock tree, and time its hold and the leaf's skew again.
+  No cell is added, moved or resized, so the base layers stay as released; the sign-off command's comparison of
+  the base layers judges that. Name every spare used in ``flow/spares_used.txt``, or the own spare check fails on
+  a spare whose output is connected.
+* **Cost.** A spare is further from the logic than a cell that placement puts there. At SS, leading a control
+  register's D input through the nearest cluster's buffers costs about 28 ps plus 2.4 ps per um of distance for
+  one gate and 49 ps plus 2.3 ps per um for two (52 and 72 ps at 10 um), measured on all 736 ``clk`` control
+  registers on estimated wires (``make spare-reach``). The specification, section Floorplan, has the table.
+
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS`` on M8 and M9, all 1.6 um wide, from the abstract of the release 1.1 build:
+The supply pins are ``VDD`` and ``VSS`` on M8 and M9, all 2.0 um wide (the widest that the rules allow), from the
+abstract of the release 1.2 build:
 
 =====  =====  ===============================  =================================================
 net    layer  direction and extent             position (um, left or lower edge)
 =====  =====  ===============================  =================================================
-VSS    M9     vertical, full height            x = 3.36 + 10.8 n, n = 0 to 22
-VDD    M9     vertical, full height            x = 6.56 + 10.8 n, n = 0 to 22
-VSS    M8     horizontal, full width           y = 3.36 + 10.8 n, n = 0 to 11
-VDD    M8     horizontal, full width           y = 6.56 + 10.8 n, n = 0 to 10
+VSS    M9     vertical, full height            x = 2.16 + 6.0 n, n = 0 to 40
+VDD    M9     vertical, full height            x = 5.16 + 6.0 n, n = 0 to 40
+VSS    M8     horizontal, full width           y = 2.16 + 6.345 n, n = 0 to 19
+VDD    M8     horizontal, full width           y = 5.33 + 6.345 n, n = 0 to 18
 =====  =====  ===============================  =================================================
 
-The M9 straps of abutted sites join end to end into 23 straps per rail over the whole column. The chip's grid
-connects to them in each site.
+The M9 straps of abutted sites join end to end into 41 straps per rail over the whole column; the M8 pitch divides
+the site height, so the M8 straps also fall on the same pitch from site to site. The chip's grid connects to the M9
+straps in each site. Release 1.1 had 23 M9 straps per rail, 1.6 um wide on a 10.8 um pitch: a chip grid drawn for
+release 1.1 must be redrawn.
 
 The specification allows a static drop of 2% per rail, and the drop inside the block adds to the drop of the chip's
-grid. The sign-off run of the release 1.1 build measured the block alone at TT, with ideal supplies on all M9 pin
-shapes (69 per rail) and the activity of the testbench's workload:
+grid. The block keeps at most 1.0% per rail, so that 1.0% stays with the chip: the project's sign-off configuration
+holds that as a goal beside the limits' 2%.
+
+**Every drop figure below counts each register file at 8.2 mW (its Liberty power plus the 2 mW that the
+specification's limits add), about four times the 2 mW that the specification takes for a register file.** The
+sign-off command adds to the kit's Liberty, whose files the project does not copy, so the count cannot be lowered
+here; the drop at and near the register files, where both worst points lie, is overstated. The register files'
+currents come from their typical-only model, so these figures are estimates.
+
+Fed at the M9 pins (the sign-off run of the release 1.2 build, at TT, ideal supplies on all 123 M9 pin shapes of
+each rail, on the testbench's workload):
 
 =====  ==============================  ================================================
 rail   static drop                     worst point
 =====  ==============================  ================================================
-VDD    1.54% of 0.7 V (10.8 mV)        register file ``u_delay_buffer/u_bank2/u_macro``
-VSS    1.71% of 0.7 V (12.0 mV)        clock buffer ``macro_clock_0`` beside the register files
+VDD    0.478% of 0.7 V (3.34 mV)       register file ``u_delay_buffer/u_bank0/u_macro``
+VSS    0.509% of 0.7 V (3.56 mV)       register file ``u_delay_buffer/u_bank3/u_macro``
 =====  ==============================  ================================================
 
-This leaves 0.29% (2.0 mV) of the 2% to the chip's grid, up to the M9 straps of each site. The figures are
-estimates, because the register files' currents come from their typical-only model. They count each register file
-at 8.2 mW, more than the 2 mW that the specification's limit assumes, so the drop near the macros is overstated.
+Release 1.1 read 1.54% (VDD) and 1.71% (VSS) in the same run, which left the chip 0.29%.
+
+Fed at bumps, an estimate for the chip (the same drop run fed at points on M9, ``signoff/pinios_cpr_bumps.toml``,
+not part of sign-off). **Assumption**: each rail's bumps stand 50 um apart in x and y, the two rails offset by
+25 um in both, with the site's lower left corner on a VSS bump; each bump is a 16 um pad that feeds every M9 strap
+of its rail under it at three points 6 um apart (104 VDD and 84 VSS feed points over one site). The chip's own
+grid above M9 and its bump resistance are not included and add to these figures.
+
+=====  ==============================  ================================================  =========================
+rail   static drop, release 1.2        worst point                                       release 1.1, same bumps
+=====  ==============================  ================================================  =========================
+VDD    1.068% (7.48 mV)                register file ``u_delay_buffer/u_bank2/u_macro``  2.852% (20.0 mV)
+VSS    1.459% (10.2 mV)                register file ``u_delay_buffer/u_bank0/u_macro``  2.704% (18.9 mV)
+=====  ==============================  ================================================  =========================
+
+With these bumps the block's drop from bump to cell already takes 1.1% to 1.5% of the 2%. A finer bump pitch, or
+pads that cover more straps, lowers it; the chip should run its own analysis with its real bumps and this
+macro's abstract.
+
+Current per M9 strap of one site (``scripts/report_strap_current.py`` on the pin-fed run's branch currents; each
+rail carries 109.0 mA in all, counted as above): 2.66 mA per strap on average, from 0.17 mA to 17.6 mA on VDD and
+0.21 mA to 18.2 mA on VSS. The straps over the register files (x = 122.16 and 125.16 um) carry the most. With the
+bumps above, the largest current in one M9 segment is 1.8 mA on VDD and 7.2 mA on VSS. ASAP7's technology LEF gives
+no current density limit, so no electromigration check was made.
 
 Power of one site on the same workload (full rate at two lanes) at TT and 0.7 V, from the same sign-off run:
 

@@ -365,8 +365,56 @@ cell area. Data flow west to east.
   column is mirrored (MY) so that all pins face a 14 um channel that holds the buffer's registers.
 * The north-east 12 x 12 um is kept for the chip's thermal and process monitor: a hard placement blockage, routing
   blockages on M1 to M4 and no rows.
-* Signals route on M1 to M7. M8 and M9 carry power only, and the M9 straps run the full height on a pitch that repeats
-  in every site.
+* Signals route on M1 to M7. M8 and M9 carry power only, 2.0 um wide, and the M9 straps run the full height on a pitch
+  that repeats in every site (6.0 um; M8 6.345 um, which divides the site height). The register files' grid has its
+  own M6 and M7 straps, and M5 strap pairs stand at the row ends beside them; the static drop stays within 1.0% per
+  rail in the block (the integration notes give the figures).
+* Spare cells for logic changes in metal only, described below.
+
+Spare cells
+~~~~~~~~~~~
+
+A logic change after the base layers are frozen is made in metal only, with spare cells that sit in every site from
+the start. The spares are inserted after global placement, so the timing-driven placement of the function is not
+disturbed, and then stay fixed. None is placed in the keep-out or in the rows of the port cells, and none overlaps
+a register file or its halo.
+
+* **Cluster.** Each cluster is 13 cells in two rows, all of the main LVT flavour and none of the smallest size: one
+  scan flop ``SDFHx1`` and one flop with asynchronous set and reset ``DFFASRHQNx1`` (the two kinds of register
+  that the design uses), ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``INVx2``, two ``BUFx2``, ``AOI22x1``, ``OAI22x1``,
+  ``XOR2x1``, ``TIELOx1`` and ``TIEHIx1``. Every input is tied to the cluster's own tie cells (the flop's set and
+  reset high, everything else low, the clock pin too), and every output is open. The cells are named
+  ``spare_<nnn>_<kind>``.
+* **Pattern.** Clusters stand on a diamond lattice of 10 um steps laid over the whole core. Every other point of
+  every other row of the lattice (a diamond of 20 um reach) holds a cluster everywhere; the points in between are
+  filled wherever their own 10 um diamond holds ``clk`` control logic. That logic is the ring node, the control
+  unit, the reset synchronisers, the delay buffer's address logic in the channel between the register files, the
+  output stage's control, and the control registers of the smoother, the pilot extractor and the rotator, whose
+  wide data paths do not count. Every row position is so within about 10 um (Manhattan distance) of a cluster over
+  the control logic and within about 20 um elsewhere.
+* **Protection.** The combinational spares, the tie cells and the tie nets are dont_touch. The spare flops are not,
+  because the clock tree builder stops on a dont_touch flop; they are fixed in place, join no scan chain and are
+  left out of scan stitching, and their clock pin is tied low by a net of its own, so that a metal change can cut
+  it from the tie and join it to a nearby leaf of the clock tree.
+* **Checks.** The own spare check reads the final database: the count of each kind in each cluster, each cluster
+  at its planned place, every input tied and every output open, and the largest distance from a row position to the
+  nearest cluster, over the control logic and elsewhere. A spare that a change has used must be listed in the
+  flow's list of used spares, or the check fails.
+
+A spare is not free to use on a fast path. A spare 20 um away adds about 40 um of wire out and back. The cost of a
+fix through the nearest cluster was measured on the routed block of release 1.2 at SS on all 736 ``clk`` control
+registers, with the D input led through one and through two of the cluster's ``BUFx2`` on placement-estimated wires
+(``make spare-reach``, run record "Release 1.2"):
+
+* one gate costs about 28 ps plus 2.4 ps for each um to the cluster: 30 ps on average within 2 um, 46 ps at 6 to
+  8 um, at most 63 ps; about 52 ps at the 10 um reach and 76 ps at 20 um;
+* two gates cost about 49 ps plus 2.3 ps for each um: 51 to 66 ps on average by distance, at most 84 ps; about
+  72 ps at 10 um and 95 ps at 20 um.
+
+So a control path needs about 50 ps of setup slack at SS for a one-gate fix and about 75 ps for a two-gate fix.
+On estimated wires, 735 of the 736 registers keep non-negative slack after a one-gate fix and 734 after a two-gate
+fix.
+
 
 The outline was sized from the synthesis of the pipelined RTL: 16,216 um2 of cells and macros (115,067 cells,
 2.3 times the estimate of 50,000, most of it in the two transforms and the smoother), divided by 0.54, is 30,030 um2,
