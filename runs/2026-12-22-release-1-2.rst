@@ -124,8 +124,9 @@ Release 1.2 build
 -----------------
 
 A clean clone of main (``/var/cache/rel12``, ``build/`` empty) ran ``make signoff SIGNOFF_FLAGS=--record`` at commit
-1e11227, moved to ab91b2e before global route (neither changes an input of any stage). When the views were written,
-the run was stopped before the sign-off command started, the new views were committed (bd648b3, since ``rebuilt``
+1e11227, and every stage up to the views ran at that commit. When the views were written, the run was stopped
+before the sign-off command started, the clone was moved to ab91b2e (scripts and make targets that no stage reads)
+and the new views were committed on it (bd648b3, since ``rebuilt``
 compares them with the committed ones) and ``make signoff SIGNOFF_FLAGS=--record`` was run again: make found every
 stage up to date and ran the sign-off command and the own checks. The clone was moved to 2dc8aba (the spare check
 above) while the sign-off command ran, before the own checks started. ``runs/signoff.csv`` from this run was

@@ -16,7 +16,7 @@ Release 1.2 is commit cab9741, built from a clean checkout to GDS and the hand-o
 them) and every own check PASS, the spare-cell check included; then `signoff run --release` on the same build gave
 **SIGNOFF PASS** with the release bars (30 checks passed). On the same build the two abutted sites' timing passes
 (`make column-timing`, views within 7.0 ps of flat timing) and the DRC deck passes on three more draws. The clone
-was moved forward on the way (1e11227 to ab91b2e before global route, bd648b3 for the views, 2dc8aba for the own
+ran every stage at 1e11227 and was moved forward for the sign-off part (bd648b3 for the views, 2dc8aba for the own
 checks, cab9741 for the figures); no commit among them changes an input of a flow stage. The run record is
 `runs/2026-12-22-release-1-2.rst`.
 
