@@ -6,7 +6,7 @@ Release 1.1 (commit fb5e38b) took 1.71% of the 2% static drop on VSS (1.54% on V
 so that the block keeps at most 1.0% per rail, and spare cells for logic changes in metal only. This record gives the
 cause of the drop, the changes, the release build from a clean checkout and the comparison with release 1.1.
 
-Both builds below were made on this machine in one session: release 1.2 from a clean clone of main, and release
+Both builds below were made on this machine on the same day: release 1.2 from a clean clone of main, and release
 1.1 again from a clean clone of fb5e38b (its stages niced, beside the first), for the figures that the release 1.1
 record does not give. The release 1.1 rebuild gave release 1.1's figures to the last digit (setup +17.293 ps, hold
 +2.87 ps, 76.269 mW, 112,568 cells, 404,066 um of wire).
@@ -211,8 +211,8 @@ verdict on it: ``ir_drop_pct: 0.50886 (at most 1)``. The ``ir`` check itself sti
 Release run
 -----------
 
-``signoff run signoff/pinios_cpr.toml --release -j 6`` on the same build, from a clone of main at cab9741 beside the
-shared lock (``build/`` a link to the clean build), 1,330 s::
+``signoff run signoff/pinios_cpr.toml --release -j 6`` on the same build, from a clone of main at cab9741 where the
+command finds the lock and compares it (``build/`` a link to the clean build), 1,330 s::
 
    PASS  lock         3 of 3 items passed, 0 s
    PASS  rebuilt      7 of 7 items passed, 0 s
@@ -239,7 +239,7 @@ DRC on three more draws of the deck's windows, side by side on the same build (`
 Against release 1.1
 -------------------
 
-Release 1.1 figures are from its record and from its rebuild in this session (``signoff run --only`` on it for
+Release 1.1 figures are from its record and from its rebuild on the same day (``signoff run --only`` on it for
 slack, power, clocks, size, placement, routing and ir, each with its own ``--out``).
 
 ==========================================  ==========================  ==========================

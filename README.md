@@ -37,7 +37,7 @@ Release 1.2 changes the base layers and no function:
   The map is `doc/spare_map.csv` and the integration notes say how a metal-only change uses them.
 
 Release 1.1 (commit fb5e38b) stays buildable from its commit (`git checkout fb5e38b && make signoff`); rebuilt in the
-same session from a clean clone it gave its figures to the last digit. Later commits than cab9741 change only the
+same day from a clean clone it gave its figures to the last digit. Later commits than cab9741 change only the
 README, documents, run records, pictures and report scripts.
 
 ## Targets and results
