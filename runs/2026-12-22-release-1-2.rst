@@ -41,8 +41,8 @@ and 1.5 mV in the M6 to M7 vias). Each register file is counted at 8.2 mW (about
 pins; its macro grid had no M6 and M7 of its own, so the table puts its current in the core grid's M6 and M7 and
 in the M5 straps beside the narrow register-file columns. At the VSS worst point, a clock buffer between the
 register files, the M1 and M2 rails and the M2 to M5 stacks added about 5 mV: the rails there were long to the next
-M5 strap. M8 and M9 carried little of the pin-fed
-drop, since every M9 pin shape is a source there; they carry the bump-fed drop (below).
+M5 strap. M8 and M9 carried little of the pin-fed drop, since every M9 pin shape is a source there; they carry the
+bump-fed drop (below).
 
 The change (``flow/scripts/pdn.tcl``)
 --------------------------------------
@@ -51,7 +51,7 @@ The change (``flow/scripts/pdn.tcl``)
   (0.544 um, pitch 4.352 um), with M6-M7 vias at ``-cut_pitch {0.34 0.08}`` (the kit's V6 spacing) and M7-M8 vias,
   so the register files' current rises straight to M8.
 * M5 strap pairs at the row ends beside the register files, so that the rails of the cells between and beside them
-  (the clock buffers among them) reach an M5 strap within a few um.
+  (the clock buffers among them) have an M5 strap close by.
 * M8 and M9, which carry no signals, at the rules' largest width of 2.0 um over the whole block. M8 on a pitch of
   6.345 um, which divides the site height, and M9 on a pitch of 6.0 um, so the straps repeat in every site; each rail
   has 41 M9 straps a site (23 at release 1.1).
