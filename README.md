@@ -91,7 +91,7 @@ Closed, each with a passing run or check in the release 1.2 build:
 * the hand-off views by make, committed in `views/` and compared by the sign-off run, and the integration notes;
 * CI: rehearsals on clean clones with an empty environment passed all six steps on fb5e38b (1,333 s, while a
   routing run shared the machine) and on 09a92ec (1,299 s, beside three DRC runs); on e2097cf, with the machine to
-  itself, 1,190 s, within the 20-minute aim.
+  itself, 1,190 s, within the 20-minute aim; on 0144291 (release 1.2 documents), 1,173 s.
 
 Open items and known weaknesses (none is a target that is missed):
 
