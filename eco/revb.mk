@@ -57,7 +57,7 @@ REVB_FINISH  = $(FINISH_ORFS) FLOW_VARIANT=revb BLOCK_DIR=$(REVB_LAYOUT)
 REVB_LOGS    := $(FLOW_ROOT)/build/orfs/logs/asap7/pinios_cpr/revb
 
 REVB_INPUTS_patch = $(FLOW_ROOT)/eco/hold_patch.tcl $(REVB_SCRIPTS)/apply_patch.tcl $(FLOW_BUILD)/final.odb
-REVB_INPUTS_route = $(REVB_SCRIPTS)/repair_route.tcl $(REVB_SCRIPTS)/trim_pins.py $(REVB_SCRIPTS)/route_held.py $(REVB_SCRIPTS)/splice_wires.py $(REVB_SCRIPTS)/wire_shapes.py
+REVB_INPUTS_route = $(REVB_SCRIPTS)/trim_pins.py $(REVB_SCRIPTS)/route_held.py $(REVB_SCRIPTS)/splice_wires.py $(REVB_SCRIPTS)/wire_shapes.py
 
 .PHONY: revb-eco revb-final revb-views
 revb-eco: $(REVB_LAYOUT)/9_eco.odb
@@ -71,8 +71,9 @@ $(REVB_PATCH)/patched.odb: $(REVB_ROOT)/patch.inputs $(FLOW_BUILD)/final.odb
 	  ECO_START_DB=$(FLOW_BUILD)/final.odb ECO_PATCH=$(FLOW_ROOT)/eco/hold_patch.tcl ECO_OUT_DIR=$(REVB_PATCH)
 
 # The nets that only lose a pin and run above M5 keep their wires less the via on that pin
-# (eco/scripts/trim_pins.py); every other changed net is routed again from nothing, and the
-# spliced result is routed once more with every net regular (eco/scripts/repair_route.tcl).
+# (eco/scripts/trim_pins.py); every other changed net is routed again from nothing in a scratch
+# session, in which the router's incremental mode leaves every other wire as it is, and only the
+# changed nets' wires are copied into the patched database.
 $(REVB_LAYOUT)/9_eco.odb: $(REVB_PATCH)/patched.odb $(REVB_ROOT)/route.inputs
 	$(FLOW_TIME) $(REVB_FINISH) run RUN_SCRIPT=$(REVB_SCRIPTS)/trim_pins.py RUN_LOG_NAME_STEM=12_trim \
 	  ECO_PATCHED_DB=$(REVB_PATCH)/patched.odb ECO_TRIMMED_NETS=$(REVB_PATCH)/trimmed_nets.txt \
@@ -82,9 +83,7 @@ $(REVB_LAYOUT)/9_eco.odb: $(REVB_PATCH)/patched.odb $(REVB_ROOT)/route.inputs
 	  ECO_WORK_DIR=$(REVB_LAYOUT)/route
 	$(FLOW_TIME) $(REVB_FINISH) run RUN_SCRIPT=$(REVB_SCRIPTS)/splice_wires.py RUN_LOG_NAME_STEM=12_splice \
 	  ECO_PATCHED_DB=$(REVB_PATCH)/trimmed.odb ECO_CHANGED_NETS=$(REVB_PATCH)/changed_nets.txt \
-	  ECO_SCRATCH_DB=$(REVB_LAYOUT)/route/scratch_routed.odb ECO_ROUTED_DB=$(REVB_LAYOUT)/9_eco_spliced.odb
-	$(FLOW_TIME) $(REVB_FINISH) run RUN_SCRIPT=$(REVB_SCRIPTS)/repair_route.tcl RUN_LOG_NAME_STEM=12_repair \
-	  ECO_SPLICED_DB=$(REVB_LAYOUT)/9_eco_spliced.odb ECO_ROUTED_DB=$(REVB_LAYOUT)/9_eco.odb
+	  ECO_SCRATCH_DB=$(REVB_LAYOUT)/route/scratch_routed.odb ECO_ROUTED_DB=$(REVB_LAYOUT)/9_eco.odb
 
 # The GDS is streamed in the same step as the final database, so the two always agree.
 $(REVB_LAYOUT)/final.odb $(REVB_LAYOUT)/final.gds $(REVB_LAYOUT)/final.v $(REVB_LAYOUT)/final.spef $(REVB_LAYOUT)/final.sdc &: $(REVB_LAYOUT)/9_eco.odb $(FLOW_BUILD)/final.inputs
@@ -174,8 +173,10 @@ revb-column-timing: revb-final revb-views
 # Setup at the slow corner and hold at the fast corner at every existing load of the nets and clock
 # leaves that the patch taps, in revision A and in revision B, one corner a session.
 REVB_TOUCHED := $(REVB_CHECKS)/touched
-# The update valid, whose reset input is rewired, and the read-back bit, whose D net is.
-REVB_ENDPOINTS = u_smoother/step_valid* u_ring/ring_out_data\[5\]*
+# The update valid, whose reset input is rewired, and the read-back bit, whose D net is. The
+# database keeps a backslash before each bracket of a register's name, which no get_cells pattern
+# matches, so the brackets are matched by '?'.
+REVB_ENDPOINTS = u_smoother/step_valid* u_ring/ring_out_data?5?*
 revb-touched: revb-final
 	@mkdir -p $(REVB_TOUCHED)
 	for corner in slow fast; do \

@@ -55,10 +55,12 @@ if missing:
     raise SystemExit(f"changed nets not in the block: {' '.join(missing)}")
 
 # HOLD EVERY OTHER NET
-# Each net outside the list becomes special, its wire turned into special boxes of the same layers
-# and vias, so that global and detailed routing see it as fixed metal and leave it where it is.
-held = 0
+# For global routing, each net outside the list becomes special, with a copy of its wire as special
+# boxes of the same layers and vias, so that the global router leaves it alone and counts its
+# metal as used. Its regular wire stays, and its exact shapes are kept to compare at the end.
+held_nets = []
 held_shapes = 0
+signatures = {}
 for net in block.getNets():
     name = net.getName()
     if name in changed:
@@ -69,6 +71,7 @@ for net in block.getNets():
         continue
     wire = net.getWire()
     if wire is not None:
+        signatures[name] = wire_shapes.wire_signature(wire)
         swire = odb.dbSWire_create(net, "ROUTED")
         for item in wire_shapes.wire_items(wire):
             if item[0] == "box":
@@ -76,10 +79,9 @@ for net in block.getNets():
             else:
                 odb.dbSBox_create(swire, item[1], item[2], item[3], "NONE")
             held_shapes += 1
-        odb.dbWire_destroy(wire)
     net.setSpecial()
-    held += 1
-print(f"held nets: {held}, held shapes: {held_shapes}, nets to route: {len(changed)}")
+    held_nets.append(net)
+print(f"held nets: {len(held_nets)}, held shapes: {held_shapes}, nets to route: {len(changed)}")
 since = report_step("hold", since)
 
 # GLOBAL ROUTE
@@ -95,6 +97,19 @@ unguided = [net.getName() for net in map(block.findNet, sorted(changed))
 if unguided:
     raise SystemExit(f"global route left no guides on {' '.join(unguided[:8])}")
 since = report_step("global_route", since)
+
+# HELD NETS REGULAR AGAIN
+# The detailed router does not weigh a new wire's corners and line ends against special wiring (a
+# route that kept the held nets special left 50 corner-spacing errors on M2 and M3 that the sign-off
+# routing check found). The held nets therefore go back to regular nets with their own wires and no
+# guides. Every other net then has a route, so the router works in its incremental mode: it routes
+# only the nets without wires, checks them against every other wire with all of the layers' rules,
+# and its first passes rip up no net that was routed before.
+for net in held_nets:
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+since = report_step("release", since)
 
 # DETAILED ROUTE
 # The layer range comes from set_routing_layers above, since detailed_route no longer takes one.
@@ -131,6 +146,21 @@ print(f"antenna violations: {antenna_nets}")
 if antenna_nets:
     failures.append(f"{antenna_nets} nets break the antenna rule (see {antenna_report})")
 since = report_step("checks", since)
+
+# Later passes of the router may rip up a routed net next to an error it cannot clear otherwise:
+# every held net must keep its wire exactly. ECO_PROBE_HELD_NET names a held net whose wire is
+# removed here, to see this comparison fail on a bad result.
+probe = os.environ.get("ECO_PROBE_HELD_NET", "")
+if probe:
+    if probe not in signatures:
+        raise SystemExit(f"probe net {probe} is not a held net with a wire")
+    odb.dbWire_destroy(block.findNet(probe).getWire())
+held_moved = sorted(name for name, signature in signatures.items()
+                    if block.findNet(name).getWire() is None
+                    or wire_shapes.wire_signature(block.findNet(name).getWire()) != signature)
+print(f"held nets with changed wires: {len(held_moved)}")
+if held_moved:
+    failures.append(f"{len(held_moved)} held nets have changed wires, first {' '.join(held_moved[:8])}")
 
 scratch_path = os.path.join(work_dir, "scratch_routed.odb")
 odb.write_db(design.getDb(), scratch_path)
