@@ -240,13 +240,16 @@ stage on revision A's final database and revision B's sign-off configuration. No
      - low
      - Revision B's ``[frozen]`` table holds placement, the base layers, the pins, the pin order, the outline and
        M6 to M9 with V5 to V8 from the start, and is not widened. The changed nets are routed on M2 to M5, with M1
-       and V1 only at pin access, in a scratch session in which every other net is special wiring, and are then
-       spliced into the patched database. A miss stands in the pending list with the changed layers.
-     - ``frozen`` in revision B's sign-off run (``make revb-signoff``): passes, M6 to M9 and V5 to V8 unchanged;
-       ``make revb-compare`` and the run record's list of the layers that the change's wires use. The held route
-       left 50 corner-spacing errors against held nets, which the router does not weigh against special wiring;
-       the router pass that clears them moves the lower wires of 45 held nets, so the routed-net count (170
-       against 125) stands in the pending list
+       and V1 only at pin access, in a scratch session: every other net is special wiring for the global router,
+       then a regular net with its own wire for the detailed router, whose incremental mode routes only the nets
+       without wires and checks them against every held wire. Only the changed nets' wires are spliced into the
+       patched database, and the stage fails if any held net's wire changed.
+     - ``frozen`` and ``goals`` in revision B's sign-off run (``make revb-signoff``): M6 to M9 and V5 to V8
+       unchanged, 125 nets routed, the 125 that the patch touches; ``routing`` passes;
+       ``make revb-compare`` and the run record's list of the layers that the change's wires use. The first
+       release 1.3 build kept the held nets special in the detailed router too, which does not weigh a new
+       wire's corners against special wiring: 50 corner-spacing errors, and the router pass that cleared them
+       moved 45 held nets (run record "Release 1.3")
    * - 5
      - A used spare renamed to its RTL register's name may read, in a comparison by name, as a cell removed and a
        cell added at one place, and the own spare check would find the spare missing and its ties gone.
