@@ -21,11 +21,11 @@ pinios_cpr-revb,core_area_um2,30065
 pinios_cpr-revb,die_area_um2,31672.7
 pinios_cpr-revb,excepted_endpoints,268
 pinios_cpr-revb,exceptions,14
-pinios_cpr-revb,hold_slack_ns,0.003355
+pinios_cpr-revb,hold_slack_ns,0.003212
 pinios_cpr-revb,max_delays_ns,0.8889
 pinios_cpr-revb,period_ns,0.8889
-pinios_cpr-revb,power_mw,76.3581
+pinios_cpr-revb,power_mw,76.3573
 pinios_cpr-revb,setup_slack_ns,0.016144
 pinios_cpr-revb,synth_cells,115313
 pinios_cpr-revb,timed_endpoints,58480
-pinios_cpr-revb,wire_length_um,408752
+pinios_cpr-revb,wire_length_um,408717
