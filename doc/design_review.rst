@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed from the requirements and the plan alone, before design work, a second time later from
 the same two documents, a third time for release 1.2 and a fourth time for release 1.3. Each row below is a fault
-that a reviewer showed with a worked case. The fix is in the specification, the RTL and the reference model, or
+shown with a worked case. The fix is in the specification, the RTL and the reference model, or
 for release 1.3 in the patches and scripts of revision B; the last column names the test or run that covers it.
 Model tests are in the reference model's test file, testbench runs are named by their ``+test=`` argument.
 
@@ -216,7 +216,7 @@ stage on revision A's final database and revision B's sign-off configuration. No
        endpoints alike.
      - ``make revb-touched``: setup at SS and hold at FF at every existing load of the tapped nets and joined
        leaves, with the pins that the patch moved off them, on both revisions' final databases and parasitics, one
-       corner a session, as a table before and after in the run record "Release 1.3"; ``slack`` in both modes at
+       corner a session, as a table before and after in the run record "Release 1.3.1: revision B signed off"; ``slack`` in both modes at
        every corner in revision B's sign-off configuration; the clock-tree check (insertion and skew) in
        ``make revb-own-checks``
    * - 3
@@ -230,7 +230,7 @@ stage on revision A's final database and revision B's sign-off configuration. No
        slack. The reset net runs on M6, so it keeps its wires, less the via on the moved pin. The fix cost is stated
        per um from the register to the cluster.
      - ``make revb-touched``, which reads the update valid at SS and FF in both revisions, with its setup slack
-       before and after in the run record "Release 1.3"; ``slack`` in revision B's sign-off run; bench run ``hold``
+       before and after in the run record "Release 1.3.1: revision B signed off"; ``slack`` in revision B's sign-off run; bench run ``hold``
        on cases ``lms_hold`` and ``lms_hold_saturation`` on the patched copy (``make revb-bench``); model tests
        ``test_held_updates_keep_every_weight`` and ``test_release_resumes_adaptation`` (``make revb-test-model``)
    * - 4

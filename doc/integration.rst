@@ -11,12 +11,12 @@ record "Release 1.2"), either from its sign-off run or measured on its routed da
 Release 1.2 changes the supply grid and adds spare cells; the function, the outline and the signal pins are those
 of release 1.1, and placement, the clock tree and routing were run again.
 
-Release 1.2 is revision A. Release 1.3 is revision B, which adds one control bit in metal only on revision A's base
+Release 1.2 is revision A. Release 1.3.1 is revision B (release 1.3 with the changed nets routed again), which adds one control bit in metal only on revision A's base
 layers (section Revision B below). Both revisions have the same outline, pins and pin order, and everything below
 holds for both unless a revision is named. Figures that are not marked as revision B's are revision A's.
 
-Revision B (release 1.3)
-------------------------
+Revision B (release 1.3.1)
+--------------------------
 
 Revision B adds the adaptation hold (``hold``, bit 5 of ``CONTROL``). Firmware sets it during link bring-up and
 while it moves a pilot, so that the smoother's weights do not adapt to the transient, and clears it afterwards.
@@ -35,7 +35,8 @@ M6 to M9, V5 to V8                      as in revision A
 V9 and Pad                              as in revision A
 ======================================  ==========================
 
-The changed nets are routed on M2 to M5, with M1 and V1 only where they reach a cell pin. Revision B's sign-off run
+The changed nets are routed on M2 to M5, with M1 and V1 only where they reach a cell pin, and every other net
+keeps its wires shape for shape. Revision B's sign-off run
 compares its final layout with revision A's final database, holding the placement, the base layers, the pins, the
 pin order, the outline, and M6 to M9 with V5 to V8. Since M8 and M9 stay as in revision A, so do the supply pins,
 and a chip floorplan and grid drawn for one revision serve the other.

@@ -4,7 +4,7 @@ Pinios-CPR interface
 This is what is seen at the block's ports and through its ring registers. The arithmetic behind the output samples
 is in the Pinios-CPR specification; the reference model is bit-exact with both.
 
-Two revisions share one base. Revision A is release 1.2. Revision B is release 1.3, a change in metal only that adds
+Two revisions share one base. Revision A is release 1.2. Revision B is releases 1.3 and 1.3.1 (one function, routed again in 1.3.1), a change in metal only that adds
 one control bit, the adaptation hold (``hold``). Everything below holds for both revisions unless a revision is
 named.
 

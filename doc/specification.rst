@@ -14,7 +14,7 @@ segmentation in Section 2.2, the 64-point radix-4 transform in Section 3.2.1 and
 Section 3.2.2. The interpolation and timing-error material of that document and of "Symbol Timing Synchronization for
 All-Digital Receiver" is background only.
 
-Revision A (release 1.2) is the base whose layers the chip freezes for the column. Revision B (release 1.3) is made
+Revision A (release 1.2) is the base whose layers the chip freezes for the column. Revision B (releases 1.3 and 1.3.1, one function) is made
 on that base in metal only, with the spare cells, and adds the adaptation hold (``hold``, bit 5 of ``CONTROL``),
 which stops the LMS update of the smoother. Everything in this document holds for both revisions unless a revision
 is named.
