@@ -207,3 +207,16 @@ by ``signoff run --record``.
      - 0 (router), 0 (deck, four seeds)
      - 16,452
      - ``2026-12-23-release-1-3.rst``
+   * - release 1.3.1 build, revision B routed with every other net held
+     - e16e60d, patches in ``eco/``
+     - one ``make signoff`` at 9a982e9: revision A SIGNOFF PASS (29 passed), every own check PASS, release run
+       SIGNOFF PASS (30 passed); revision B SIGNOFF PASS (30 passed, 125 nets routed), every own check PASS,
+       release run SIGNOFF PASS (31 passed); DRC seeds 1, 2 and 3 PASS; two-site timing
+       PASS (7.0 ps)
+     - +16.1
+     - 0
+     - +3.2
+     - 0
+     - 0 (router), 0 (deck, four seeds)
+     - 16,452
+     - ``2026-12-23-release-1-3-1.rst``
