@@ -8,20 +8,23 @@ blocks ahead, rotates every bin by the smoothed phase and transforms back to a 1
 macro of 249.588 x 126.900 um, which the chip places sixteen times in one column.
 
 The block has two revisions on the same base layers. Revision A (release 1.2) is the base that the chip freezes for
-the column. Revision B (release 1.3) adds the adaptation hold, bit 5 of `CONTROL`, in metal only through the spare
-cells; firmware tells the two apart by writing `hold` and reading it back. `make signoff` builds both from a clean
-checkout.
+the column. Revision B (release 1.3.1, after release 1.3) adds the adaptation hold, bit 5 of `CONTROL`, in metal
+only through the spare cells; firmware tells the two apart by writing `hold` and reading it back. `make signoff`
+builds both from a clean checkout.
 
 ![Routed block](runs/img/route_small.png)
 
-## Release 1.3
+## Release 1.3.1
 
-Release 1.3 is revision B, commit ab0b72f (tag v1.3), whose figures this README gives. It was built with revision A from one clean clone: revision A's
-stages ran at cdcf800 (their inputs are release 1.2's, and the build gave release 1.2's netlist, views and DEF byte
-for byte), revision B's at 70b5f13. `make signoff SIGNOFF_FLAGS=--record` at 70b5f13 ran revision A's sign-off run and own
-checks, and `make revb-signoff SIGNOFF_FLAGS=--record` at f95dab1 ran revision B's (open items below). Revision A gave **SIGNOFF PASS** (28 checks) with every own check passing, and
-`signoff run --release` on it gave **SIGNOFF PASS** (30 checks). Revision B gave **SIGNOFF OPEN**: 28 checks passed and one goal open, the count of routed nets (170 against the 125 that the patch touches), which stands in `signoff/pending` with its cause; every own check passes; its release run fails on that open count (29 checks passed). The run record
-is `runs/2026-12-23-release-1-3.rst`.
+Release 1.3.1 is revision B, commit 6430a4e (tag v1.3.1), whose figures this README gives. It is release 1.3's
+revision B, same RTL, model, testbench, vectors and gate-level patch, with a route of the changed nets that leaves
+every other wire as it is. One clean clone at 9a982e9 ran `make signoff SIGNOFF_FLAGS=--record`, which built both
+revisions from nothing and ran the sign-off command and the own checks on each. Revision A gave **SIGNOFF PASS**
+(29 checks) with every own check passing; its views equal the committed views of release 1.2 byte for byte. Revision B
+gave **SIGNOFF PASS** (30 checks) with every own check passing. `signoff run --release` gave **SIGNOFF PASS** on
+revision A (30 checks) and on revision B (31 checks). The run record is `runs/2026-12-23-release-1-3-1.rst`;
+release 1.3 (commit ab0b72f, tag v1.3, record `runs/2026-12-23-release-1-3.rst`) had revision B's routed-net
+count open.
 
 Revision B is the adaptation hold made in metal only on revision A's final database:
 
@@ -34,15 +37,17 @@ Revision B is the adaptation hold made in metal only on revision A's final datab
   is skipped at the update valid's reset input, rewired to "reset or hold". Equivalence with the resynthesized
   patched RTL passes.
 * **Metal only**: no cell of revision A is added, removed, moved or resized, and M6 to M9 with the vias above M5
-  keep every shape (the command's frozen check), so the chip cuts M1 to M5 and V1 to V4 again. The changed nets are
-  routed on M2 to M5 with every other net held; a second router pass clears the corner-spacing errors that the held
-  route leaves and also moves the lower wires of 45 held nets (open, below).
+  keep every shape (the command's frozen check), so the chip cuts M1 to M5 and V1 to V4 again. The 124 changed
+  nets are routed on M2 to M5 (`eco/scripts/route_held.py`): every other net is held as special wiring for the
+  global router and as a regular routed net for the detailed router, whose incremental mode routes only the nets
+  without wires and checks them against every held wire; the stage fails if a held wire changes. 125 nets differ
+  from revision A, the 124 and the reset net that loses one via.
 
 Release 1.2 (commit cab9741) stays buildable from its commit, and this checkout builds the same revision A.
 
 ## Targets and results
 
-Revision A's figures are release 1.2's, which the release 1.3 build repeated exactly; they come from the release
+Revision A's figures are release 1.2's, which the release 1.3 and 1.3.1 builds repeated exactly; they come from the release
 1.2 build (`runs/2026-12-22-release-1-2.rst`): its
 `make signoff SIGNOFF_FLAGS=--record`, that is the full `signoff run` (S) and the own checks (O), the testbench in
 that run (B), and the column checks (C): the two-site timing on the same build and the column simulation of the
@@ -73,28 +78,28 @@ frozen RTL (`runs/column.txt`). Figures near the register files rest on their ty
 | power at TT on the workload | no limit | 76.3 mW (register files 32.8, clock 8.0, leakage 0.6) | S |
 
 
-Revision B's figures, from the release 1.3 build (`runs/2026-12-23-release-1-3.rst`), where they differ from
+Revision B's figures, from the release 1.3.1 build (`runs/2026-12-23-release-1-3-1.rst`), where they differ from
 revision A's or are its own:
 
 | target | limit | revision B | from |
 | --- | --- | --- | --- |
-| core clock at SS | 888.9 ps | setup +16.1 ps (func), +627.0 ps (shift) | S |
-| hold, all modes and corners | no violation | +3.4 ps worst (func, FF) | S |
-| cells of revision A added, removed, moved or resized | 0 | 0 | S, frozen |
-| M6 to M9 and V5 to V8 | unchanged | unchanged (687,308 shapes on V5 and above) | S, frozen; `make revb-compare` |
-| nets routed | at most the 125 that the patch touches | **170, open** (45 held nets moved on M2 to M5) | S, frozen |
+| core clock at SS | 888.9 ps | setup +16.1 ps (func), +623.1 ps (shift) | S |
+| hold, all modes and corners | no violation | +3.2 ps worst (func, FF) | S |
+| cells of revision A added, removed, moved or resized | 0 | 0 | S, frozen, goals |
+| M6 to M9 and V5 to V8 | unchanged | unchanged | S, frozen; `make revb-compare` |
+| nets routed | at most the 125 that the patch touches | 125, every other net's wire unchanged | S, frozen, goals |
 | equivalence with the resynthesized patched RTL | proved | proved | S, equiv |
-| clock insertion and skew at SS | at most 350 ps and 80 ps | clk 302.5 ps and 46.6 ps, ring_clk 113.1 ps and 10.9 ps | O |
+| clock insertion and skew at SS | at most 350 ps and 80 ps | clk 302.5 ps and 46.6 ps, ring_clk 113.1 ps and 10.8 ps | O |
 | scan | every chain shifts | 8 chains, 14,437 flops, 2,251 bits each without error | O |
 | static IR drop | block at most 1.0% | 0.509% (VSS) | S |
-| Liberty views against flat timing; two sites | within 10 ps | 0.0 ps; 7.0 ps, hold between sites +106.7 ps | O; `make revb-column-timing` |
-| DRC | no marker | 0 on the default draw and seeds 1, 2 and 3 | S; `--only drc --seed` |
+| Liberty views against flat timing; two sites | within 10 ps | 0.0 ps; 7.0 ps, hold between sites +106.6 ps | O; `make revb-column-timing` |
+| DRC | no marker | 0 router markers; 0 deck violations on the default draw and on seeds 1, 2 and 3 | S; `--only drc --seed` |
 | mutants, coverage | as revision A | 90% and 80%; pass | S |
 | power at TT on the workload | no limit | 76.36 mW | S |
 
 ## What is closed and what is open
 
-Closed, each with a passing run or check in the release 1.3 build:
+Closed, each with a passing run or check in the release 1.3.1 build:
 
 * revision A (release 1.2) as before: the specification, the design review's first three rounds, the reference
   model and vectors, the frozen RTL, the testbench, coverage, mutants, the four-state and clock-gate checks, the
@@ -105,27 +110,22 @@ Closed, each with a passing run or check in the release 1.3 build:
   clock-gate checks and the sixteen-site column with `hold` set in one site (`make revb-column`);
 * revision B's layout: the gate-level patch through the spares, equivalence with the resynthesized patched RTL and
   the RTL comparison, full scan with every chain flushed at the new lengths, the crossings with the new bits, the
-  frozen base layers, pins, pin order, outline and M6 to M9 with V5 to V8, timing in both modes at every corner, the
-  drop goal, DRC, LVS and the own checks; the touched-endpoint table and the routed nets' layers
-  (`make revb-touched`, `make revb-compare`);
+  frozen base layers, pins, pin order, outline and M6 to M9 with V5 to V8, 0 cells added, removed, moved or
+  resized, 125 nets routed (the 125 that the patch touches), timing in both modes at every corner, the drop goal,
+  DRC, LVS and the own checks; the touched-endpoint table and the routed nets' layers (`make revb-touched`,
+  `make revb-compare`);
 * the documents: specification and interface for both revisions, the design review's release 1.3 round
   (findings 11 to 15), the integration notes (revision B's masks, chains, spares and views);
-* CI runs revision B's model tests and bench beside revision A's checks; a rehearsal on a clean clone with an empty
-  environment passed all 7 steps on 70b5f13 in 1,687 s, over the 20-minute aim, while the release runs shared the
+* CI runs revision B's model tests and bench beside revision A's checks; a rehearsal on a clean clone of 9a982e9
+  with an empty `HOME` passed all 7 steps in 2,250 s, over the 20-minute aim, while the release build shared the
   machine.
 
 Open items and known weaknesses:
 
-* **Revision B routes more nets than the patch touches** (`signoff/pending`, so revision B's verdict is SIGNOFF
-  OPEN): 170 against 125. The route that holds every other net leaves 50 corner-spacing errors against held wires,
-  which the router does not weigh against special wiring; the router pass that clears them also moves the lower
-  wires of 45 held nets. M6 to M9 and V5 to V8 keep every shape, so the chip still cuts only M1 to M5 and V1 to V4
-  again. Three routes that kept every held net fixed (twice the spacing, keep-outs at the errors, keep-outs at the
-  held corners) left 4 to 465 router violations. The run record has the attempts.
-* Revision B is not signed off: SIGNOFF OPEN, and its release run fails on the open count.
-* `make signoff` was not run end to end at one commit for this release: its revision A half ran at 70b5f13, and
-  its revision B half (`make revb-signoff`) at f95dab1, after the rule was found not to build the patched copy and
-  its synthesis first; the layout stages of both ran once, at cdcf800 and 70b5f13.
+* The route stage's held-wire comparison was seen to fail on a bad input (one held net moved by
+  `ECO_PROBE_HELD_NET`) on a validation build of the same patched database, whose log did not survive the move to
+  a new machine; the probe was not run again on the release build.
+* CI took 2,250 s in its last rehearsal, over the 20-minute aim, with the release build sharing the machine.
 * The ECO's detailed route stops with DRT-1231 on the scan-enable pin of one assembler flop, on a net that the ECO
   does not touch. The make rule then routes that pin's net again from its guides in a new session, which gives 0
   violations; it happened on every release build (release 1.2: `u_assembler/store[7][19]`). The router raises DRT-1231 when the window that takes a net
@@ -203,7 +203,7 @@ compares them with the ones just built. The chip team's notes are in `doc/integr
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the flow's own Tcl stages |
 | `eco/` | revision B: the RTL, model and testbench patches, its design description, the gate-level patch and the ECO scripts |
-| `signoff/` | sign-off configurations of both revisions, locked limits, the bump-fed drop configuration, and the pending list (one row, revision B's routed-net count) |
+| `signoff/` | sign-off configurations of both revisions, locked limits, the bump-fed drop configuration, and the pending list (empty) |
 | `views/` | the hand-off LEF and Liberty views, revision A's generated by `make views`, revision B's in `views/revb/` by `make revb-views` |
 | `runs/` | the run table and records |
 | `scripts/` | own checks and the CI driver |
