@@ -40,8 +40,8 @@ Sample input
 A beat is accepted in a cycle where ``in_valid`` and ``in_ready`` are both high. ``in_ready`` is low
 
 * while the core reset is active (the pin or the two ``clk`` edges after it rises);
-* after a core reset, until the core has loaded its configuration from the ring (about 25 ``clk`` cycles while the
-  ring runs; the core waits for as long as the ring is held in reset);
+* after a core reset, until the core has loaded its configuration from the ring (within eight ``ring_clk`` cycles
+  after both reset pins are high; the core waits for as long as the ring is held in reset);
 * in a cycle that would make four accepted beats in four consecutive cycles (the rate rule).
 
 So a sender that offers a beat every cycle is accepted three cycles in four, and at full rate the accepted pattern
@@ -90,9 +90,11 @@ other length is forwarded but writes no register at any node. A read has no side
 below, which is taken as the data byte passes, so a ``PHASE_LO`` read in a packet that turns out longer still takes
 it.
 
-After a ring reset, and after it ends, a node ignores and drops incoming bytes until it has seen ``ring_in_valid`` low
-for a cycle, so that it never takes the middle of a packet for a header. While the node is in reset its
-``ring_out_valid`` is low, so a packet that it cut off reaches the next node short and is discarded there.
+After a ring reset a node ignores incoming bytes and does not forward them until it has sampled ``ring_in_valid`` low
+at a ``ring_clk`` edge after the reset has ended (the third edge after ``ring_rst_n`` rises, or later), so that it
+never takes the middle of a packet for a header. So a packet that starts at that third edge, after an idle cycle at
+the second edge, is dropped whole. While the node is in reset its ``ring_out_valid`` is low, so a packet that it cut
+off reaches the next node short and is discarded there.
 
 Registers
 ~~~~~~~~~
@@ -173,7 +175,9 @@ The core sends the latest smoothed phase, the flags raised since its last report
 same way, in the other direction. It captures a new held word whenever its request and the synchronised acknowledge
 are low, and clears its own flag accumulators as it captures them. The ring ORs the flags into ``STATUS`` and
 replaces ``PHASE`` and ``APPLIED_*``. After a core reset the core waits 32 ``clk`` cycles before its first capture, so
-that a request cut short by the reset has been seen low by the ring before the held word moves.
+that a request cut short by the reset has been seen low by the ring before the held word moves. While both clocks
+run, an event, a new smoothed phase or a loaded configuration shows in ``STATUS``, ``PHASE_LO`` and ``APPLIED_*``
+within 12 ``ring_clk`` cycles.
 
 The two held words are laid out as below. Revision B adds ``hold`` at the top of each, so the configuration word
 grows from 17 to 18 bits and the status word from 39 to 40. The new bits cross in the same transfers as the bits
@@ -201,13 +205,17 @@ Either reset may be asserted at any time, for any length, while the other domain
 =========================  ========================================================================================
 event                      what is seen
 =========================  ========================================================================================
-core reset alone           ``in_ready`` and ``out_valid`` go low; every block in flight is dropped; the core's
-                           applied configuration returns to the reset values and its configuration-needed level
-                           rises. The core loads a configuration from the ring before ``in_ready`` rises, so the
-                           first block after the reset uses the ring's configuration (see Collisions for a reset
-                           during a transfer). The ring's registers and ``STATUS`` are untouched.
-ring reset alone           ``ring_out_valid`` goes low and incoming bytes are dropped; the ring registers return to
-                           their reset values and are marked dirty. When the ring leaves reset it waits for the
+core reset alone           ``in_ready`` goes low (see Sample input). ``out_valid`` falls at the first ``clk`` edge
+                           at which ``rst_n`` is low, so a beat presented before that edge is valid. Every block
+                           in flight is dropped; the core's applied configuration returns to the reset values and
+                           its configuration-needed level rises. The core loads a configuration from the ring
+                           before ``in_ready`` rises, so the first block after the reset uses the ring's
+                           configuration (see Collisions for a reset during a transfer). The ring's registers and
+                           ``STATUS`` are untouched. ``PHASE`` keeps its value until the core's first report,
+                           which carries phase 0 until block 0 has been smoothed.
+ring reset alone           ``ring_out_valid`` falls at the first ``ring_clk`` edge at which ``ring_rst_n`` is low,
+                           so a byte presented before that edge is valid. Incoming bytes are dropped (see Ring);
+                           the ring registers return to their reset values and are marked dirty. When the ring leaves reset it waits for the
                            core's acknowledge to be low and then transfers the reset values, so the core returns
                            to the default configuration at its next block boundary. The sample stream is not
                            interrupted.
@@ -215,9 +223,8 @@ both                       as each alone; the core waits for the ring's first tr
 =========================  ========================================================================================
 
 No port accepts a transfer while the logic behind it is in reset: ``in_ready`` is low during a core reset and the
-ring drops its input during a ring reset. A beat offered in the first cycle after ``rst_n`` rises is held by the
-sender until ``in_ready`` rises, and is then accepted once. A packet that starts in the first cycle after
-``ring_rst_n`` rises is dropped whole, and the next packet after an idle cycle is served.
+ring drops its input during a ring reset and after it, as given under Ring. A beat offered in the first cycle after
+``rst_n`` rises is held by the sender until ``in_ready`` rises, and is then accepted once.
 
 In revision B each reset acts on ``hold`` as on every other field of the configuration:
 
@@ -270,8 +277,7 @@ Ring writes and configuration
        The block's sideband is taken from the applied registers before the edge that loads them.
    * - ring write against the block boundaries of the sample stream
      - The order is free. The core loads the write within three ``ring_clk`` cycles of the packet's last byte when
-       no transfer is in flight, and within about ten when one is (counted from the synchroniser stages, not
-       measured). The first block boundary after the load takes the new values. To tie a change to a given block,
+       no transfer is in flight, and within ten when one is. The first block boundary after the load takes the new values. To tie a change to a given block,
        the controller holds ``in_valid`` low before that block's last new beat, writes, waits until ``APPLIED_*``
        shows the values and then resumes.
    * - step or bypass change against blocks in flight
