@@ -15,7 +15,8 @@ test-model:
 	OMP_NUM_THREADS=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
 # FUNCTION
-bench:
+# Revision A's sign-off configuration reads its patched copy of the sources.
+bench: reva-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(CORES) --out build/signoff/bench
 
 xcheck:
@@ -25,7 +26,7 @@ xcheck:
 ci:
 	sh scripts/ci.sh
 
-ci-function:
+ci-function: reva-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/function
 
 ci-early: build/pinios_cpr/7_1_global.odb
@@ -37,16 +38,13 @@ ci-early: build/pinios_cpr/7_1_global.odb
 -include tb/clock_gates.mk
 
 # The floorplan check on the routed database (frozen outline, keep-out free of cells and of M1 to M4
-# metal, pin offsets, chains) and the four-state check join the own checks of 'make own-checks' and
-# 'make signoff'.
+# metal, pin offsets, chains) joins the own checks of the base layout ('make own-checks').
 FINISH_OWN_CHECKS += \
   CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_CONFIG=$(FLOW_CONFIG) CHECK_OUTLINE='$(FROZEN_OUTLINE)' \
-    openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl || status=1; \
-  $(MAKE) --no-print-directory xcheck || status=1; \
-  $(MAKE) --no-print-directory clock-gates || status=1;
+    openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl || status=1;
 
-# Revision B's targets; its sign-off run and own checks join the end of 'make signoff'.
--include eco/revb.mk
+# The metal revisions on the base layout (eco/revisions.mk).
+-include eco/revisions.mk
 
 # LAYOUT PICTURE
 # runs/img/route.png (for the run records) and runs/img/route_small.png (for the README) are

@@ -179,7 +179,7 @@ Release 1.3 review
 The plan for release 1.3 was reviewed from the requirements and the plan alone, in one pass across operation,
 limits and budgets. Release 1.3 is revision B, which adds the adaptation hold (``hold``, bit 5 of ``CONTROL``) to
 revision A in metal only, through the spare cells. Ordinary operation showed no fault, because ``hold`` rides with
-its block beside the step. The fixes are in the gate-level patch (``eco/hold_patch.tcl``), the patch and routing
+its block beside the step. The fixes are in the gate-level patch (``eco/hold/gates.tcl``), the patch and routing
 stage on revision A's final database and revision B's sign-off configuration. No finding eased a requirement.
 
 .. list-table::

@@ -161,12 +161,15 @@ column-timing: final views
 	  --netlist $(FLOW_BUILD)/final.v --spef $(FLOW_BUILD)/final.spef --views $(FINISH_VIEWS)
 
 # SIGN-OFF
-# The full signoff run and the own checks both run, and the target fails if either does.
+# The base layout is signed off through the metal revisions made on it (eco/revisions.mk). Each
+# revision's full signoff run and own checks run, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
-signoff: final views
-	@mkdir -p $(FINISH_CHECKS)
-	@status=0; $(SIGNOFF) run $(CONFIG) -j $(FINISH_CORES) $(SIGNOFF_FLAGS) || status=1; $(FINISH_OWN_CHECKS) exit $$status
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory reva-signoff || status=1; \
+	$(MAKE) --no-print-directory revb-signoff || status=1; \
+	exit $$status
 
 # SPARE CHECK ON FAULTY DATABASES
 # The spare check of the own checks, seen failing on a copy of the final database with one cluster

@@ -18,20 +18,23 @@ step() {
   fi
 }
 
+# The patched copies of the sources, which several groups read, are made first.
+step sources make reva-src revb-src
+
 # GROUPS
-# The function checks take 8 threads, the flow 6 and the short checks one, three while the clock
-# gate check or revision B's bench builds.
+# The function checks of revision A take 8 threads, the flow of the base layout 6 and the short
+# checks one, three while the clock gate check or revision B's bench builds.
 ( step function make ci-function CORES=8 ) &
 ( step place make ci-place; step early make ci-early CORES=1 ) &
-( step model make test-model; step xcheck make xcheck; step gates make clock-gates; \
-  step revb sh -c "make revb-test-model && make revb-bench REVB_CORES=3" ) &
+( step model make test-model; step xcheck make reva-xcheck; step gates make reva-clock-gates; \
+  step revb sh -c "make revb-test-model && make revb-bench ECO_CORES=3" ) &
 wait
 
 # RESULTS
 passed=0
 failed=0
 failures=""
-for name in model function xcheck gates revb place early; do
+for name in sources model function xcheck gates revb place early; do
   echo "=== $name"
   cat $logs/$name.log
   status=$(cat $logs/$name.status 2>/dev/null || echo FAILED)

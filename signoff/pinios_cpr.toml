@@ -1,21 +1,21 @@
 include = "signoff/pinios_cpr.limits.toml"
-design = "design.json"
+design = "eco/reva.json"
 patience = 4
 
 [files]
-synth = "build/pinios_cpr/1_synth.v"
-odb = "build/pinios_cpr/final.odb"
-gds = "build/pinios_cpr/final.gds"
+synth = "build/reva/1_synth.v"
+odb = "build/reva/layout/final.odb"
+gds = "build/reva/layout/final.gds"
 
 # HAND-OFF VIEWS
 # The release's abstract and timing models are committed; each must equal the one just built.
 [[rebuilt]]
 committed = "views/pinios_cpr*.lib"
-built = "build/pinios_cpr/views/pinios_cpr*.lib"
+built = "build/reva/layout/views/pinios_cpr*.lib"
 
 [[rebuilt]]
 committed = "views/pinios_cpr.lef"
-built = "build/pinios_cpr/views/pinios_cpr.lef"
+built = "build/reva/layout/views/pinios_cpr.lef"
 
 [[mode]]
 name = "func"
@@ -97,3 +97,35 @@ reason = "ring reset pin, released by u_ring_reset_sync on ring_clk"
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
+
+# METAL REVISION
+# Revision A is the base layout with the reset gate on in_ready made through a spare cell in metal
+# only. The base layers, the pins and the outline stay, and so do M6 to M9 with the vias above M5,
+# so that only the lower masks are cut again.
+[frozen]
+start = "build/pinios_cpr/final.odb"
+keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "metal-only change on the base layers that the chip freezes for the column"
+
+# The change's own targets: no cell of the base added, removed, moved or resized, and no more nets
+# routed than the patch touches (eco/reset/gates.tcl).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3

@@ -1,6 +1,6 @@
 include = "signoff/pinios_cpr.limits.toml"
 name = "pinios_cpr-revb"
-design = "eco/design.json"
+design = "eco/revb.json"
 patience = 4
 
 [files]
@@ -100,7 +100,7 @@ figure = "ir_drop_pct"
 max = 1.0
 
 # METAL REVISION
-# Revision B is revision A's final layout with the hold change made through spare cells in metal
+# Revision B is the base layout with the hold change and the reset gate made through spare cells in metal
 # only. The base layers, the pins and the outline stay, and so do M6 to M9 with the vias above M5,
 # so that only the lower masks are cut again.
 [frozen]

@@ -322,10 +322,10 @@ module pinios_cpr_tb;
     end
     accept = in_valid && in_ready && rst_n;
 
-    // Reset checks, one edge of grace after rst_n falls because the ports come from registers
+    // Reset checks: no beat is accepted at an edge with rst_n low; out_valid falls one edge after rst_n
     if (!rst_n) begin
+      if (in_ready) fail("in_ready high while rst_n is low");
       if (reset_low_before) begin
-        if (in_ready) fail("in_ready high while rst_n is low");
         if (out_valid) fail("out_valid high while rst_n is low");
       end
       reset_low_before = 1'b1;

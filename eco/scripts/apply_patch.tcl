@@ -1,6 +1,22 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 read_db $::env(ECO_START_DB)
-source $::env(ECO_PATCH)
+
+# CHANGES
+# Each change's gate file names its registers, anchors, gates, rewired pins and trimmed nets; the
+# files are read in order and their lists joined.
+set parts {registers anchors gates rewires trims}
+foreach part $parts {
+  set patch_$part {}
+}
+foreach file $::env(ECO_PATCH) {
+  foreach part $parts {
+    set $part {}
+  }
+  source $file
+  foreach part $parts {
+    lappend patch_$part {*}[set $part]
+  }
+}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set out $::env(ECO_OUT_DIR)
@@ -151,16 +167,16 @@ proc connect {inst pin net} {
 # PLACEMENT OF EACH GROUP
 set anchor_of {}
 set register_of {}
-foreach {group name anchor} $hold_registers {
+foreach {group name anchor} $patch_registers {
   dict set anchor_of $group [register $anchor]
   dict set register_of $group $name
 }
-foreach {group anchor} $hold_anchors {
+foreach {group anchor} $patch_anchors {
   dict set anchor_of $group [register $anchor]
 }
 
 set kinds_of {}
-foreach {group kind output inputs} $hold_gates {
+foreach {group kind output inputs} $patch_gates {
   dict lappend kinds_of $group $kind
 }
 foreach group [dict keys $register_of] {
@@ -224,7 +240,7 @@ proc record {group output kind spare} {
 
 # REGISTERS
 set flop_of {}
-foreach {group name anchor} $hold_registers {
+foreach {group name anchor} $patch_registers {
   set spare [spare_for $group sdfh]
   set flop [lindex $spare 0]
   dict set flop_of $group $flop
@@ -234,7 +250,7 @@ foreach {group name anchor} $hold_registers {
 }
 
 # GATES
-foreach {group kind output inputs} $hold_gates {
+foreach {group kind output inputs} $patch_gates {
   set spare [spare_for $group $kind]
   lassign $spare inst cell
   record $group $output $kind $spare
@@ -249,7 +265,7 @@ foreach {group kind output inputs} $hold_gates {
 }
 
 # REWIRED PINS
-foreach {name pin text} $hold_rewires {
+foreach {name pin text} $patch_rewires {
   set inst [register $name]
   set group [lindex [split $text .] 0]
   connect $inst $pin [resolve $group $text]
@@ -263,7 +279,7 @@ foreach {name pin text} $hold_rewires {
 set taken_links {}
 set scan_table [open $out/scan_links.csv w]
 puts $scan_table "group,spare,clock_leaf,previous_scan_net,next_register,scan_enable_net,distance_um"
-foreach {group name anchor} $hold_registers {
+foreach {group name anchor} $patch_registers {
   set flop [dict get $flop_of $group]
   set anchor_inst [dict get $anchor_of $group]
   set leaf [pin_net $anchor_inst CLK]
@@ -318,13 +334,13 @@ foreach name [dict keys $untouched] {
 
 # TOUCHED NETS
 # Every net whose pins changed loses its wires and is routed again; the list goes to the router.
-# A net named in hold_trims only loses a pin and has wires above M5, so it keeps its wires, and
+# A net named in a trims list only loses a pin and has wires above M5, so it keeps its wires, and
 # the router step removes only the via that lands on the lost pin.
 set list [open $out/changed_nets.txt w]
 set trims [open $out/trimmed_nets.txt w]
 foreach name [lsort [dict keys $changed_nets]] {
   set net [$block findNet $name]
-  if {$name in $hold_trims} {
+  if {$name in $patch_trims} {
     if {[dict exists $tapped $name] || ![dict exists $removed $name]} {
       fail "$name is listed for trimming but gains a pin"
     }

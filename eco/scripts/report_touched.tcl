@@ -23,8 +23,8 @@ proc worst {args} {
 }
 
 # TOUCHED NETS
-# The list comes from the patch stage. Only the loads that revision A already had are read, so
-# both revisions report the same pins.
+# The list comes from the patch stage. Only the loads that the base layout already had are read, so
+# the base and the revision report the same pins.
 set list [open $::env(TOUCHED_LIST)]
 gets $list
 set out [open $::env(TOUCHED_OUT) w]

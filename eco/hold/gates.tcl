@@ -3,7 +3,7 @@
 # register of the same unit and clock. It stores the RTL value on D, so its QN net carries the
 # inverse, which every cone below uses.
 #   group                    RTL register                 anchor
-set hold_registers {
+set registers {
   ring_control_5           u_ring/control[5]            u_ring/control[4]
   ring_config_word_17      u_ring/config_word[17]       u_ring/config_word[16]
   ring_applied_control_5   u_ring/applied_control[5]    u_ring/applied_control[4]
@@ -19,16 +19,16 @@ set hold_registers {
 }
 
 # The read-back of bit 5 has no register of its own. Its gates go near the register that it feeds.
-set hold_anchors {
+set anchors {
   ring_readback            u_ring/ring_out_data[5]
 }
 
 # GATES
-# Nets named here are existing nets of revision A's layout, found from its netlist; @REGISTER is
+# Nets named here are existing nets of the base layout, found from its netlist; @REGISTER is
 # the QN net of that register; a bare name is a net of the group's own (eco_GROUP_NAME), and
 # GROUP.NAME one of another group. qn is the group's register output and d its D input.
 #   group                    kind   output     inputs
-set hold_gates {
+set gates {
   ring_control_5           inv    write_n    {A u_ring/_0477_}
   ring_control_5           aoi22  next       {A1 u_ring/_0477_ A2 @u_ring/packet_data[5] B1 write_n B2 qn}
   ring_control_5           nand2  d_n        {A u_ring/net5915 B next}
@@ -79,13 +79,13 @@ set hold_gates {
 # REWIRED PINS
 # The update valid keeps its gates: only the reset input of its NOR2 moves to "reset or hold".
 #   register or instance             pin   new net
-set hold_rewires {
+set rewires {
   u_ring/ring_out_data[5]            D     ring_readback.d
   u_smoother/_22525_                 B     smoother_hold.reset_or_hold
 }
 
-# The reset net of the update valid's NOR2 runs on M6, which stays as in revision A, so that net
+# The reset net of the update valid's NOR2 runs on M6, which stays as in the base layout, so that net
 # only loses the via on the moved pin.
-set hold_trims {
+set trims {
   u_smoother/net6483
 }

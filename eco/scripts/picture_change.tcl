@@ -1,4 +1,4 @@
-# Layout picture of revision B's change. In this scratch session (the database is not written back)
+# Layout picture of a revision's change. In this scratch session (the database is not written back)
 # every wire but those of the routed nets is removed, and every standard cell but the used spares,
 # each of which gets a 2 um square M7 obstruction as a marker, since a spare is a few pixels at
 # this scale.
