@@ -149,7 +149,8 @@ $(1)-test-model: $$($(1)_SRC)/.patched
 
 # OWN CHECKS
 # The base's own checks on the revision's database, netlist, parasitics and views. The spare
-# check takes the list of used spares that the patch stage wrote.
+# check takes the list of used spares that the patch stage wrote. The reset gate's path from rst_n
+# to in_ready is timed by eco/scripts/check_reset_ready.tcl.
 $(1)_OWN_CHECKS = \
   $$($(1)_FINISH) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=15_check_clock_tree \
     CHECK_DB=$$($(1)_LAYOUT)/final.odb CHECK_SPEF=$$($(1)_LAYOUT)/final.spef || status=1; \
@@ -161,6 +162,8 @@ $(1)_OWN_CHECKS = \
     openroad -no_init -exit $(FLOW_ROOT)/scripts/check_spares.tcl || status=1; \
   CHECK_DB=$$($(1)_LAYOUT)/final.odb CHECK_CONFIG=$$(FLOW_CONFIG) CHECK_OUTLINE='$$(FROZEN_OUTLINE)' \
     openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl || status=1; \
+  $$($(1)_FINISH) run RUN_SCRIPT=$(ECO_SCRIPTS)/check_reset_ready.tcl RUN_LOG_NAME_STEM=15_check_reset_ready \
+    CHECK_DB=$$($(1)_LAYOUT)/final.odb CHECK_SPEF=$$($(1)_LAYOUT)/final.spef || status=1; \
   $$(MAKE) --no-print-directory $(1)-xcheck || status=1; \
   $$(MAKE) --no-print-directory $(1)-clock-gates || status=1;
 

@@ -109,7 +109,8 @@ layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "metal-only change on the base layers that the chip freezes for the column"
 
 # The change's own targets: no cell of the base added, removed, moved or resized, and no more nets
-# routed than the patch touches (eco/reset/gates.tcl).
+# routed than the patch touches (eco/reset/gates.tcl): its two new nets, the in_ready register's QN,
+# the synchroniser's output, the former port-cell net and the cluster's low tie.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -128,4 +129,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3
+max = 6

@@ -109,9 +109,10 @@ keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "metal-only change on the base layers that the chip freezes for the column"
 
-# The change's own targets: no cell of revision A added, removed, moved or resized, and no more
-# nets routed than the patch touches (eco/hold_patch.tcl): its 45 new nets, the 79 existing nets
-# whose pins change, and the reset net that only loses the via on the moved pin.
+# The change's own targets: no cell of the base added, removed, moved or resized, and no more nets
+# routed than the patches touch: the hold change's 45 new nets, the 79 existing nets whose pins
+# change and the reset net that only loses the via on the moved pin (eco/hold/gates.tcl), and the
+# reset gate's six nets (eco/reset/gates.tcl).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -130,4 +131,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 125
+max = 131
