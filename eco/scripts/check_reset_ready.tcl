@@ -22,7 +22,7 @@ if {![llength $paths]} {
   exit 1
 }
 set path [lindex $paths 0]
-set arrival_ps [get_property $path arrival]
+set arrival_ps [get_property [lindex [get_property $path points] end] arrival]
 report_checks -from [get_ports rst_n] -to [get_ports in_ready] -path_delay max -unconstrained -fields {cap slew} -digits 1
 if {$arrival_ps > $bound_ps} {
   puts [format "FAIL reset to in_ready: %.1f ps at SS, bound %.1f ps" $arrival_ps $bound_ps]
