@@ -178,9 +178,9 @@ Release 1.3 review
 
 The plan for release 1.3 was reviewed from the requirements and the plan alone, in one pass across operation,
 limits and budgets. Release 1.3 is revision B, which adds the adaptation hold (``hold``, bit 5 of ``CONTROL``) to
-revision A in metal only, through the spare cells. Ordinary operation showed no fault, because ``hold`` rides with
+the base layout of release 1.2 in metal only, through the spare cells. Ordinary operation showed no fault, because ``hold`` rides with
 its block beside the step. The fixes are in the gate-level patch (``eco/hold/gates.tcl``), the patch and routing
-stage on revision A's final database and revision B's sign-off configuration. No finding eased a requirement.
+stage on the base's final database and revision B's sign-off configuration. No finding eased a requirement.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ stage on revision A's final database and revision B's sign-off configuration. No
      - medium
      - Before layout the patch stage lists every tapped net and every clock leaf that gains a flop, with the pin
        load that each gains. After the ECO, setup at SS and hold at FF are read at every existing endpoint of those
-       nets and leaves, in revision A and in revision B. Hold is mended with spare buffers only, on new and existing
+       nets and leaves, in the base layout and in revision B. Hold is mended with spare buffers only, on new and existing
        endpoints alike.
      - ``make revb-touched``: setup at SS and hold at FF at every existing load of the tapped nets and joined
        leaves, with the pins that the patch moved off them, on both revisions' final databases and parasitics, one

@@ -11,35 +11,41 @@ record "Release 1.2"), either from its sign-off run or measured on its routed da
 Release 1.2 changes the supply grid and adds spare cells; the function, the outline and the signal pins are those
 of release 1.1, and placement, the clock tree and routing were run again.
 
-Release 1.2 is revision A. Release 1.3.1 is revision B (release 1.3 with the changed nets routed again), which adds one control bit in metal only on revision A's base
-layers (section Revision B below). Both revisions have the same outline, pins and pin order, and everything below
-holds for both unless a revision is named. Figures that are not marked as revision B's are revision A's.
+The base layout is release 1.2's, whose base layers the chip freezes for the column. The two revisions of release
+1.4 are changes in metal only on it (section Revisions below). Both have the same outline, pins and pin order, and
+everything below holds for both unless a revision is named. Figures that name no revision are the base layout's,
+which neither change touches.
 
-Revision B (release 1.3.1)
---------------------------
+Revisions (release 1.4)
+-----------------------
 
-Revision B adds the adaptation hold (``hold``, bit 5 of ``CONTROL``). Firmware sets it during link bring-up and
-while it moves a pilot, so that the smoother's weights do not adapt to the transient, and clears it afterwards.
-What ``hold`` does at the ports and registers is in the Pinios-CPR interface, section "Adaptation hold
-(revision B)". The change is made on revision A's layout through the spare cells. No cell of revision A is added,
-removed, moved or resized, filler cells included.
+Both revisions gate ``in_ready`` with the synchronised core reset, so that no beat is accepted at a ``clk`` edge at
+which ``rst_n`` is low. The register behind ``in_ready`` clears only at the edge after the reset rises, so with
+release 1.2's and release 1.3.1's metal a beat offered at the first edge with ``rst_n`` low is taken and lost. The
+Pinios-CPR interface, section Sample input, gives how long after a fall of ``rst_n`` the port is low.
 
-The chip cuts only the lower masks again:
+Revision B also adds the adaptation hold (``hold``, bit 5 of ``CONTROL``). Firmware sets it during link bring-up
+and while it moves a pilot, so that the smoother's weights do not adapt to the transient, and clears it
+afterwards. What ``hold`` does at the ports and registers is in the Pinios-CPR interface, section "Adaptation hold
+(revision B)".
+
+Each change is made on the base layout through the spare cells. No cell of the base is added, removed, moved or
+resized, filler cells included. The chip cuts only the lower masks again, for either revision:
 
 ======================================  ==========================
-layers                                  revision B
+layers                                  revisions A and B
 ======================================  ==========================
-base layers, up to and including V0     as in revision A
+base layers, up to and including V0     as in the base layout
 M1 to M5, V1 to V4                      cut again
-M6 to M9, V5 to V8                      as in revision A
-V9 and Pad                              as in revision A
+M6 to M9, V5 to V8                      as in the base layout
+V9 and Pad                              as in the base layout
 ======================================  ==========================
 
 The changed nets are routed on M2 to M5, with M1 and V1 only where they reach a cell pin, and every other net
-keeps its wires shape for shape. Revision B's sign-off run
-compares its final layout with revision A's final database, holding the placement, the base layers, the pins, the
-pin order, the outline, and M6 to M9 with V5 to V8. Since M8 and M9 stay as in revision A, so do the supply pins,
-and a chip floorplan and grid drawn for one revision serve the other.
+keeps its wires shape for shape. Each revision's sign-off run compares its final layout with the base's final
+database, holding the placement, the base layers, the pins, the pin order, the outline, and M6 to M9 with V5 to
+V8. Since M8 and M9 stay as in the base, so do the supply pins, and a chip floorplan and grid drawn for one
+revision serve the other.
 
 ``ID`` reads 0xC5 in both revisions, so firmware tells them apart by writing ``CONTROL`` and reading it back.
 Written as 0x28 (step 8 with ``hold`` set), ``CONTROL`` reads back 0x28 in revision B and 0x08 in revision A,
@@ -52,9 +58,9 @@ For the chip, the revisions differ in three places besides the function:
 * the scan chain lengths, and the inversion of chains 2 and 7 within a site (Scan chains);
 * the spares left for a later change in metal (Spare cells);
 * the timing views and the other hand-off files, which each revision has of its own (Liberty views). A chip with
-  revision B sites reads revision B's views.
+  revision B sites reads revision B's views, and release 1.2's views no longer describe any site.
 
-Revision B's twelve new flops join nine leaves of revision A's clock trees (six on ``clk``, three on
+Revision B's twelve new flops join nine leaves of the base's clock trees (six on ``clk``, three on
 ``ring_clk``), so its clock insertion is read from the clock-tree arcs of its own Liberty views, not from the table
 under Clocks. ``make revb-column-timing`` checks the allowance S between neighbouring sites on revision B's layout.
 
@@ -258,8 +264,8 @@ eight chains, with 14,425 scan flops in revision A and 14,437 in revision B. The
 chains of nearly equal count by position, west to east, and the ring's flops form chain 7. The reset synchronisers
 are in no chain, and no chain ends on a register that captures a signal from the other clock domain.
 
-The table gives the chains of one site and of the column. Revision A's are from the release 1.2 build (the same
-as release 1.1). Revision B's are from the scan flush of its final netlist (``make revb-own-checks``), which
+The table gives the chains of one site and of the column. Revision A's are the base's, from the release 1.2 build
+(the same as release 1.1), since its change adds no flop. Revision B's are from the scan flush of its final netlist (``make revb-own-checks``), which
 shifted every chain without error.
 
 +-------+--------------+-------------------------------------+-------------------------------------+
@@ -341,30 +347,31 @@ all                    1,430  110 clusters of 13 cells, all LVT, 1.3% of the pla
   one gate and 49 ps plus 2.3 ps per um for two (52 and 72 ps at 10 um), measured on all 736 ``clk`` control
   registers on estimated wires (``make spare-reach``). The specification, section Floorplan, has the table.
 
-Spares used by revision B
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Spares used by the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision B takes 45 spares in each site, 12 flops and 33 gates, from 14 clusters, all in the west half of the core
-between x = 34.5 and 117.8 um. The counts come from the list of used spares that revision B's patch stage writes
-(``make revb-eco``), which revision B's spare check reads in place of ``flow/spares_used.txt``. That check still
-requires every other spare to be tied and open. Two ``AOI22x1`` serve as NAND2 gates, with ``B1`` and ``B2`` left on
-the low tie. No spare buffer is used, so all 220 ``BUFx2`` remain.
+The reset gate takes two spares of cluster 021, beside the reset synchroniser on the west edge, in both revisions.
+Revision B's hold change takes 45 more, 12 flops and 33 gates, from 14 clusters, all in the west half of the core
+between x = 34.5 and 117.8 um. The counts come from the list of used spares that each revision's patch stage
+writes (``make reva-eco``, ``make revb-eco``), which the revision's spare check reads in place of
+``flow/spares_used.txt``. That check still requires every other spare to be tied and open. Two ``AOI22x1`` serve as
+NAND2 gates, with ``B1`` and ``B2`` left on the low tie. No spare buffer is used, so all 220 ``BUFx2`` remain.
 
-=================================  ========  ============  =====
-kind                               per site  revision B    left
-=================================  ========  ============  =====
-``SDFHx1``                         110       12            98
-``DFFASRHQNx1``                    110       0             110
-``NAND2x1``                        110       6             104
-``NOR2x1``                         110       2             108
-``INVx1``                          110       5             105
-``INVx2``                          110       4             106
-``BUFx2``                          220       0             220
-``AOI22x1``                        110       14            96
-``OAI22x1``                        110       2             108
-``XOR2x1``                         110       0             110
-all but the tie cells              1,210     45            1,165
-=================================  ========  ============  =====
+=================================  ========  ==========  ==========  ============  ============
+kind                               per site  revision A  revision B  left in A     left in B
+=================================  ========  ==========  ==========  ============  ============
+``SDFHx1``                         110       0           12          110           98
+``DFFASRHQNx1``                    110       0           0           110           110
+``NAND2x1``                        110       0           6           110           104
+``NOR2x1``                         110       1           3           109           107
+``INVx1``                          110       1           6           109           104
+``INVx2``                          110       0           4           110           106
+``BUFx2``                          220       0           0           220           220
+``AOI22x1``                        110       0           14          110           96
+``OAI22x1``                        110       0           2           110           108
+``XOR2x1``                         110       0           0           110           110
+all but the tie cells              1,210     2           47          1,208         1,163
+=================================  ========  ==========  ==========  ============  ============
 
 The tie cells stay in every cluster and hold the inputs of the spares that are left. The used spares keep their
 names, so revision B's new registers appear in its netlist, its scan chains and its timing reports as
@@ -373,6 +380,7 @@ names, so revision B's new registers appear in its netlist, its scan chains and 
 =======  ================  ============================================================  ===============================
 cluster  corner (um)       cells taken                                                   spare flop holds
 =======  ================  ============================================================  ===============================
+021      6.210, 35.910     ``INVx1``, ``NOR2x1`` (the reset gate, both revisions)         none
 023      73.710, 35.910    ``SDFHx1``, ``AOI22x1``                                       ``u_fft/out_side[24]``
 032      44.496, 45.900    ``SDFHx1``, ``NAND2x1``, ``AOI22x1``                          ``u_control/status_word[39]``
 033      64.530, 45.900    ``SDFHx1``, ``INVx1``, ``INVx2``, ``AOI22x1``                 ``u_fft/side_first[24]``
@@ -393,7 +401,7 @@ cluster  corner (um)       cells taken                                          
 
 Clusters 041, 050 and 051, near the ring node's registers, keep only four to six of their eleven flops and gates
 (050 keeps ``DFFASRHQNx1``, ``XOR2x1`` and its two ``BUFx2``). A later change there reaches to clusters further
-away, at the cost given above. The other 96 clusters are as in revision A, and the spare map holds for both
+away, at the cost given above. The other 95 clusters are as in the base layout, and the spare map holds for both
 revisions, since no cell moves.
 
 Power
@@ -485,11 +493,11 @@ just built. The GDS, the netlist, the SPEF and the SDC are not committed and are
 ========  ===============================  =====================  ===============================
 revision  abstract and Liberty, committed  built by               every view, as built
 ========  ===============================  =====================  ===============================
-A         ``views/``                       ``make views``         ``build/pinios_cpr/views``
+A         ``views/``                       ``make reva-views``    ``build/reva/layout/views``
 B         ``views/revb/``                  ``make revb-views``    ``build/revb/layout/views``
 ========  ===============================  =====================  ===============================
 
-Revision B's views are written by revision A's view scripts, so everything below holds for both.
+Both revisions' views are written by the base's view scripts, so everything below holds for both.
 
 * ``pinios_cpr_<corner>.lib`` is the late view and ``pinios_cpr_<corner>_early.lib`` the early view of the same
   cell. In OpenSTA they are read with ``read_liberty -max`` and ``read_liberty -min``. Other STA tools take them as
@@ -507,11 +515,14 @@ Revision B's views are written by revision A's view scripts, so everything below
 * The setup, hold and clock-to-output arcs include the macro's clock insertion. A chip analysis with propagated
   clocks must not add it again, and the clock-tree arcs give the insertion against which
   the chip's tree is balanced.
+* The views have no arc from ``rst_n`` to ``in_ready``, because the model writer does not time through the reset
+  synchroniser's set pin. That path is 253.9 ps at SS in revision A and 248.1 ps in revision B
+  (``eco/scripts/check_reset_ready.tcl``, run record "Release 1.4"), and the Pinios-CPR interface, section Sample input, gives what it means for a sender.
 * No port arc passes through a register file, so the views do not rest on the typical-only model. The figures
   that do are marked as estimates above: the register files' clock pin arrivals, their share of the power and the
   static drop.
 
 The specification asks for the views to match flat timing of the routed block within 10 ps on every constrained
 arc. ``scripts/check_liberty.py`` compares every arc of both views at SS, TT and FF with derated flat timing of the
-routed block, for revision A in ``make own-checks`` and for revision B in ``make revb-own-checks``. The figures
+routed block, for revision A in ``make reva-own-checks`` and for revision B in ``make revb-own-checks``. The figures
 are in the README and in the record of the run that made the views.

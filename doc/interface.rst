@@ -4,9 +4,9 @@ Pinios-CPR interface
 This is what is seen at the block's ports and through its ring registers. The arithmetic behind the output samples
 is in the Pinios-CPR specification; the reference model is bit-exact with both.
 
-Two revisions share one base. Revision A is release 1.2. Revision B is releases 1.3 and 1.3.1 (one function, routed again in 1.3.1), a change in metal only that adds
-one control bit, the adaptation hold (``hold``). Everything below holds for both revisions unless a revision is
-named.
+Two revisions share one base, the layout of release 1.2, and both are changes in metal only on it (release 1.4).
+Revision A gates ``in_ready`` with the core reset. Revision B does the same and adds one control bit, the adaptation
+hold (``hold``). Everything below holds for both revisions unless a revision is named.
 
 Ports
 -----
@@ -21,7 +21,7 @@ port                dir  width  edge   clock         notes
 ``scan_en``         in   1      west                 0 in ``func``, 1 in ``shift``
 ``in_valid``        in   1      west   ``clk``
 ``in_data``         in   40     west   ``clk``       lane l is bits ``[20l+19:20l]``, I in the low 10
-``in_ready``        out  1      west   ``clk``       from a register
+``in_ready``        out  1      west   ``clk``       from a register, gated by the core reset
 ``out_valid``       out  1      east   ``clk``       from a register; no ready
 ``out_data``        out  48     east   ``clk``       lane l is bits ``[24l+23:24l]``, I in the low 12
 ``ring_in_valid``   in   1      north  ``ring_clk``
@@ -47,6 +47,12 @@ A beat is accepted in a cycle where ``in_valid`` and ``in_ready`` are both high.
 So a sender that offers a beat every cycle is accepted three cycles in four, and at full rate the accepted pattern
 repeats every four cycles. A beat offered while ``in_ready`` is low because of the rate rule sets the
 ``rate_refused`` status flag. The sender may drop ``in_valid`` at any time; the block never needs a gap.
+
+``in_ready`` falls with ``rst_n``, through the reset synchroniser's asynchronous set and two gates, within 254 ps at
+SS. It is therefore low at every ``clk`` edge that comes at least 0.66 ns after ``rst_n`` falls, the 0.4 ns being the
+sender's share of the port budget. ``rst_n`` is asynchronous, so after a fall closer to an edge than that a beat may
+still be accepted at that edge and is then lost. A chip that must lose no beat at a reset lowers ``rst_n`` from a
+``clk`` register, or lowers ``in_valid`` first.
 
 Sample output
 -------------

@@ -14,10 +14,11 @@ segmentation in Section 2.2, the 64-point radix-4 transform in Section 3.2.1 and
 Section 3.2.2. The interpolation and timing-error material of that document and of "Symbol Timing Synchronization for
 All-Digital Receiver" is background only.
 
-Revision A (release 1.2) is the base whose layers the chip freezes for the column. Revision B (releases 1.3 and 1.3.1, one function) is made
-on that base in metal only, with the spare cells, and adds the adaptation hold (``hold``, bit 5 of ``CONTROL``),
-which stops the LMS update of the smoother. Everything in this document holds for both revisions unless a revision
-is named.
+The base layout (release 1.2) is built from the frozen RTL, and the chip freezes its base layers for the column. Both
+revisions are made on it in metal only, with the spare cells, and both gate ``in_ready`` with the core reset (see
+Clocks and resets). Revision A is the base with that gate. Revision B also adds the adaptation hold (``hold``, bit 5
+of ``CONTROL``), which stops the LMS update of the smoother. Everything in this document holds for both revisions
+unless a revision is named.
 
 Parameters
 ----------
@@ -358,6 +359,11 @@ The two clocks are asynchronous. In the ``shift`` mode both pins carry the 100 M
 asserted asynchronously and released through ``cpr_reset_sync`` two edges of its own clock later. Every other
 register is reset synchronously by the synchronised reset, because ASAP7 scan flip-flops have no asynchronous reset.
 Data-path registers are not reset; valid bits, counters and state are.
+
+A register that the synchronised reset clears falls only at the next edge, which for ``in_ready`` would complete a
+handshake at the first edge with ``rst_n`` low. ``in_ready`` is therefore the AND of its register and the inverted
+synchronised reset, which rises with the pin through the synchroniser's asynchronous set. In the layout this is a
+spare inverter and NOR2 beside the synchroniser (the integration notes, section Spare cells).
 
 Clock gating: each transform stage group, the rotator and the output unit have one ``cpr_clock_gate`` for each lane,
 enabled while that lane of the group holds a block. While the core reset is active every gate enable is forced on,

@@ -16,11 +16,15 @@ lower rates no beat may leave earlier than ``L``. The workload run prints ``lane
 
 Every run checks that
 
-* ``in_ready`` and ``out_valid`` are low during a core reset, and ``in_ready`` stays low while the ring is held in
-  reset;
+* ``in_ready`` is low at every ``clk`` edge at which ``rst_n`` is low and at the two edges after it rises,
+  ``out_valid`` is low from the first edge after ``rst_n`` falls, and ``in_ready`` stays low while the ring is held
+  in reset;
 * ``in_ready`` follows the rate rule exactly, and ``out_valid`` is never high four cycles in a row;
 * no block leaves before block ``n + 4`` has been accepted in full;
 * ``ring_out_valid`` is low during a ring reset.
+
+The testbench runs on each revision's patched copy of the sources (``make reva-bench``, ``make revb-bench``). On the
+base RTL, which has no reset gate on ``in_ready``, ten of the eleven runs fail the first of these checks.
 
 The delay buffer's own assertions (no read and write of one address in a cycle, no word read after it was
 overwritten, blocks read in the order written) are in the RTL and are active in every run.
@@ -60,42 +64,48 @@ run                         what it does
 Own checks
 ----------
 
-==========================  ====================================================================================
-check                       what it does
-==========================  ====================================================================================
-``make test-model``         the model's tests
-``make xcheck``             four-state Icarus run from an all-unknown start: no control output unknown after reset
-``check_place.tcl``         the flow through global placement: no unconstrained endpoint, no constraint that
-                            matches nothing, legal macros, every supply pin on a net
-``check_floorplan.tcl``     utilization, the frozen outline, keep-out free of cells and of M1 to M4 wires and supply
-                            shapes, pin sides and equal offsets, macro orientation and position, scan chains,
-                            routing layers
-``check_clock_tree.tcl``    insertion and skew of ``clk`` and ``ring_clk`` at SS over every register and SRAM
-                            clock pin, on the routed block's parasitics (350 ps and 80 ps)
-``check_vt_share.py``       SLVT share of the final netlist's cells (28%)
-``check_liberty.py``        every constrained arc of the SS, TT and FF early and late views against flat timing of
-                            the routed block at the same corner with the sign-off derates (10 ps)
-``check_scan.py``           a shift simulation of the final netlist that flushes a pattern through every chain and
-                            checks it at ``scan_out``
-``make clock-gates``        every testbench run with ``tb/clock_gate_check.sv`` bound in: each of the 16 gates is
-                            shut after a core reset until the first beat and after 384 idle cycles, and pulses by
-                            the first output beat after each reset
-``make column``             sixteen sites chained by ring and scan with the chip's ring controller: hop
-                            addressing, read-back in hop order, resets of the column and of one site, every site's
-                            stream bit-exact with its own configuration
-``make column-timing``      two abutted sites timed flat against the views, both modes, SS, TT and FF, with the
-                            neighbour skew in both directions
-==========================  ====================================================================================
+============================  ====================================================================================
+check                         what it does
+============================  ====================================================================================
+``make test-model``           the model's tests
+``make reva-xcheck``          four-state Icarus run from an all-unknown start: no control output unknown after reset
+``check_place.tcl``           the flow through global placement: no unconstrained endpoint, no constraint that
+                              matches nothing, legal macros, every supply pin on a net
+``check_floorplan.tcl``       utilization, the frozen outline, keep-out free of cells and of M1 to M4 wires and supply
+                              shapes, pin sides and equal offsets, macro orientation and position, scan chains,
+                              routing layers
+``check_clock_tree.tcl``      insertion and skew of ``clk`` and ``ring_clk`` at SS over every register and SRAM
+                              clock pin, on the routed block's parasitics (350 ps and 80 ps)
+``check_vt_share.py``         SLVT share of the final netlist's cells (28%)
+``check_liberty.py``          every constrained arc of the SS, TT and FF early and late views against flat timing of
+                              the routed block at the same corner with the sign-off derates (10 ps)
+``check_scan.py``             a shift simulation of the final netlist that flushes a pattern through every chain and
+                              checks it at ``scan_out``
+``make reva-clock-gates``     every testbench run with ``tb/clock_gate_check.sv`` bound in: each of the 16 gates is
+                              shut after a core reset until the first beat and after 384 idle cycles, and pulses by
+                              the first output beat after each reset
+``make reva-column``          sixteen sites chained by ring and scan with the chip's ring controller: hop
+                              addressing, read-back in hop order, resets of the column and of one site, every site's
+                              stream bit-exact with its own configuration
+``make reva-column-timing``   two abutted sites timed flat against the views, both modes, SS, TT and FF, with the
+                              neighbour skew in both directions
+``check_reset_ready.tcl``     the path from a falling ``rst_n`` through the synchroniser's set to ``in_ready`` at SS
+                              with the late derate, timed with the preset and clear arcs enabled (one ``clk``
+                              period less the sender's 0.4 ns, 488.9 ps)
+============================  ====================================================================================
 
-``make own-checks`` runs the floorplan, clock tree, SLVT, Liberty and scan checks on the final database with the
-four-state and clock-gate checks, and ``make signoff`` runs them after the full ``signoff run``. ``make column`` and
-``make column-timing`` run on their own. Each prints one PASS or FAIL line and was seen failing on a bad input: the
-floorplan check on a wrong outline and on a wire or supply shape added in the keep-out, the clock tree check on the
-routed block with its four trunk buffers swapped for BUFx2 (427.7 ps), the SLVT check on a netlist with two SLVT
-cells in three, the Liberty check on an SS view with one setup arc raised by 50 ps (read as 49.9 ps on the frozen
-pass's views and as 50.0 ps on the release's), the scan flush with one scan enable tied low, the clock-gate check on
-the RTL with the output unit's lane enable held at 1, the column simulation on a wrong expected word and on a
-controller that addresses the wrong hop, and the column timing with 150 ps of skew between the sites.
+Each ``reva-`` target has a ``revb-`` twin that runs the same check on revision B's patched copy or layout. ``make
+reva-own-checks`` and ``make revb-own-checks`` run the floorplan, clock tree, SLVT, Liberty, scan, spare and
+reset-path checks on the revision's final database with its four-state and clock-gate checks, and ``make signoff``
+runs them after each revision's full ``signoff run``. The column checks run on their own. Each prints one PASS or
+FAIL line and was seen failing on a bad input: the floorplan check on a wrong outline and on a wire or supply shape
+added in the keep-out, the clock tree check on the routed block with its four trunk buffers swapped for BUFx2 (427.7
+ps), the SLVT check on a netlist with two SLVT cells in three, the Liberty check on an SS view with one setup arc
+raised by 50 ps (read as 49.9 ps on the frozen pass's views and as 50.0 ps on the release's), the scan flush with
+one scan enable tied low, the clock-gate check on the RTL with the output unit's lane enable held at 1, the column
+simulation on a wrong expected word and on a controller that addresses the wrong hop, the column timing with 150 ps
+of skew between the sites, and the reset-path check on the base's final database, which has no path from ``rst_n``
+to ``in_ready``, and with its bound set to 10 ps.
 Two guards inside the flow stop a stage rather than report: the port check of the routing and ECO stages
 (``check_ports`` in ``flow/scripts/ports.tcl``) failed on the first port-cell routing database, whose 256 port-cell
 supply pins were on no net, and the ECO route's violation count read 49 from a router report with 49 shorts and 0

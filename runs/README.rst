@@ -220,3 +220,15 @@ by ``signoff run --record``.
      - 0 (router), 0 (deck, four seeds)
      - 16,452
      - ``2026-12-23-release-1-3-1.rst``
+   * - release 1.4 build, reset gate on in_ready in metal on both revisions
+     - f1ce69d (base), patches in ``eco/reset`` and ``eco/hold``
+     - base to GDS from an empty build folder, both revisions patched, routed and signed off in the same tree:
+       revision A SIGNOFF PASS (30 passed, 6 nets routed), revision B SIGNOFF PASS (30 passed, 131 nets routed),
+       every own check PASS; no clean-clone build or release run
+     - +16.1
+     - 0
+     - +2.9
+     - 0
+     - 0 (router), 0 (deck, default draw)
+     - 16,452
+     - ``2026-12-24-release-1-4.rst``
