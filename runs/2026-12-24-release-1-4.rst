@@ -180,6 +180,6 @@ What was not run or stays open
   that net again (0 violations).
 * ``make reva-column-timing`` and ``make revb-column-timing`` were not run on this build; the two-site figures are
   release 1.2's and release 1.3.1's.
-* CI on ffa6f7c (clean clone, empty ``HOME``): 8 of 8 steps passed in 2,378 s, over the 20-minute aim, with the base
-  build sharing the machine. Later commits change no file that CI reads but the revisions' make rules (one own
-  check added), the sign-off configurations' goals and comments, and the documents.
+* CI from clean clones with an empty ``HOME``: on ffa6f7c 8 of 8 steps passed in 2,378 s with the base build
+  sharing the machine, and on 0b1dd94, this record's commit, 8 of 8 in 2,852 s with no other run; both over the
+  20-minute aim.

@@ -122,8 +122,9 @@ Open items and known weaknesses:
 * The route stage's held-wire comparison was seen to fail on a bad input (one held net moved by
   `ECO_PROBE_HELD_NET`) on a validation build whose log did not survive the move to a new machine; the probe was
   not run again.
-* CI took 2,378 s in its last rehearsal (ffa6f7c, clean clone, empty `HOME`), over the 20-minute aim, with the base
-  build sharing the machine.
+* CI takes longer than its 20-minute aim: 2,852 s in its last rehearsal (0b1dd94, clean clone, empty `HOME`, no
+  other run on the machine), most of it the base's flow through global placement and the early sign-off run after
+  it; 2,378 s on ffa6f7c with the base build beside it.
 * The base's ECO route stops with DRT-1231 on the scan-enable pin of `u_assembler/store[7][19]`, on a net that the
   ECO does not touch. The make rule then routes that pin's net again from its guides in a new session, which gives
   0 violations; it happened on every build since release 1.2. The router raises DRT-1231 when the window that takes
