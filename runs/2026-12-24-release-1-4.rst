@@ -146,6 +146,13 @@ from the same make; its ``signoff run`` was then run again alone.
 * ``make reva-column`` and ``make revb-column``: COLUMN PASS, sixteen sites of each patched RTL (a simulation of the
   RTL, not of the netlist); revision A's report equals ``runs/column.txt`` but for the run time.
 
+* ``make reva-column-timing`` and ``make revb-column-timing``: PASS on both, views within 7.0 ps of flat timing, hold
+  between sites +106.6 ps (chain 0 at FF), met up to 140.6 ps of skew (724 and 686 s).
+* The route stage's held-wire comparison, seen to fail on a bad input: ``route_held.py`` run again on revision A's
+  patched database in a scratch folder with ``ECO_PROBE_HELD_NET=u_pilot/net11020``, which removes that held net's
+  wire before the comparison, ended with "route_held failed: 1 held nets have changed wires, first
+  u_pilot/net11020" and a failing exit status.
+
 Worst slack by mode and corner from the two sign-off runs (ps)::
 
    mode   corner  check   revision A  revision B
@@ -175,11 +182,8 @@ What was not run or stays open
   signoff`` from nothing at one commit, and ``signoff run --release`` and the DRC draws with other seeds were not
   run. Release 1.4 is signed off only when they pass.
 * Running two sign-off runs side by side needs more than this machine's 47 GB.
-* The held-wire comparison's failure on a bad input (``ECO_PROBE_HELD_NET``) was not run again.
 * The ECO route of the base again stopped with DRT-1231 on ``u_assembler/store[7][19]``, and its make rule routed
   that net again (0 violations).
-* ``make reva-column-timing`` and ``make revb-column-timing`` were not run on this build; the two-site figures are
-  release 1.2's and release 1.3.1's.
 * CI from clean clones with an empty ``HOME``: on ffa6f7c 8 of 8 steps passed in 2,378 s with the base build
   sharing the machine, and on 0b1dd94, this record's commit, 8 of 8 in 2,852 s with no other run; both over the
   20-minute aim.

@@ -42,7 +42,8 @@ cab9741) stay buildable from their commits; their metal has the fault above.
 
 Revision A's figures come from the release 1.4 build described in `runs/2026-12-24-release-1-4.rst`, in this
 checkout's tree at commit d1f72bf: its `signoff run` (S) and own checks (O), the testbench in that run (B), and the
-column simulation of revision A's patched RTL (C, `make reva-column`). Rows marked 1.2 were not run again on release
+column checks (C): the two-site timing on the same build and the column simulation of revision A's patched RTL
+(`make reva-column`). Rows marked 1.2 were not run again on release
 1.4 and come from the release 1.2 build of the same base (`runs/2026-12-22-release-1-2.rst`). Figures near the
 register files rest on their typical-only model and are estimates.
 
@@ -64,7 +65,7 @@ register files rest on their typical-only model and are estimates.
 | static IR drop per rail, SRAMs at 2 mW | at most 2%; the block keeps at most 1.0% (goal) | 0.509% (3.56 mV) on VSS, 0.478% on VDD, fed at every M9 pin, register files counted at 8.2 mW | S |
 | static IR drop from assumed bumps 50 um apart | estimate, not a sign-off figure | 1.459% on VSS, 1.068% on VDD | 1.2, `--only ir` with `signoff/pinios_cpr_bumps.toml` |
 | Liberty views against flat timing | within 10 ps | 0.0 ps on every arc of the early and late views at SS, TT and FF against derated flat timing | O |
-| two abutted sites | views within 10 ps of flat timing; no hold violation with 34 ps of chip skew | 7.0 ps; +106.6 ps (chain 0 at FF), met up to 140.6 ps of skew | 1.2, `make column-timing` |
+| two abutted sites | views within 10 ps of flat timing; no hold violation with 34 ps of chip skew | 7.0 ps; +106.6 ps (chain 0 at FF), met up to 140.6 ps of skew | C, `make reva-column-timing` |
 | opposite-edge pin offsets, keep-out | exactly equal; no cell or M1 to M4 metal | equal; keep-out empty | O |
 | scan | every chain shifts | 8 chains, 14,425 flops, 2,244 bits each without error | O |
 | clock gating on idle lanes | gates shut while idle | 16 gates shut while idle and pulsing while busy in all 11 runs | O, `make reva-clock-gates` |
@@ -87,7 +88,7 @@ or are its own:
 | clock insertion and skew at SS | at most 350 ps and 80 ps | clk 302.5 ps and 46.6 ps, ring_clk 113.1 ps and 10.8 ps | O |
 | scan | every chain shifts | 8 chains, 14,437 flops, 2,251 bits each without error | O |
 | static IR drop | block at most 1.0% | 0.509% (VSS), 0.478% (VDD) | S |
-| two abutted sites | as revision A | 7.0 ps, hold between sites +106.6 ps | 1.3.1, `make revb-column-timing` |
+| two abutted sites | as revision A | 7.0 ps, hold between sites +106.6 ps | C, `make revb-column-timing` |
 | mutants, coverage | as revision A | 90% and 80%; 99.6% and 99.4% | S |
 | power at TT on the workload | no limit | 76.36 mW | S |
 
@@ -114,14 +115,10 @@ Open items and known weaknesses:
 * Release 1.4 is not yet signed off as a release: the runs above are those of the build in which the change was
   made (the base stages at f1ce69d, whose base inputs every later commit keeps, the revisions' stages at 5bc419e,
   the sign-off runs at d1f72bf). One `make signoff` from an empty build folder in a clean clone, `signoff run
-  --release` on both revisions, the DRC draws with seeds 1 to 3 and the two-site timing of both revisions remain
-  to be run. The figures of release 1.3.1 stand in the run record of that release.
+  --release` on both revisions and the DRC draws with seeds 1 to 3 remain to be run. The figures of release 1.3.1 stand in the run record of that release.
 * `rst_n` is asynchronous: a fall less than 0.66 ns before a `clk` edge may still let a beat be accepted at that
   edge (the interface, section Sample input). The Liberty views carry no arc from `rst_n` to `in_ready`.
 * Two sign-off runs side by side overran the machine's memory; revision A's was run again alone.
-* The route stage's held-wire comparison was seen to fail on a bad input (one held net moved by
-  `ECO_PROBE_HELD_NET`) on a validation build whose log did not survive the move to a new machine; the probe was
-  not run again.
 * CI takes longer than its 20-minute aim: 2,852 s in its last rehearsal (0b1dd94, clean clone, empty `HOME`, no
   other run on the machine), most of it the base's flow through global placement and the early sign-off run after
   it; 2,378 s on ffa6f7c with the base build beside it.
