@@ -61,8 +61,9 @@ $(1)_INPUTS_1_synth = $$(wildcard $$($(1)_SRC)/rtl/*.v) $$(FLOW_SDC_FILES)
 $(1)_INPUTS_patch   = $$($(1)_GATES) $(ECO_SCRIPTS)/apply_patch.tcl $$(FLOW_BUILD)/final.odb
 $(1)_INPUTS_route   = $(ECO_SCRIPTS)/trim_pins.py $(ECO_SCRIPTS)/route_held.py $(ECO_SCRIPTS)/splice_wires.py $(ECO_SCRIPTS)/wire_shapes.py
 
-# The digest reads the patched files, so the copy is made first.
+# The digests read the patched files and the base's final database, so those are made first.
 $$($(1)_ROOT)/1_synth.inputs: $$($(1)_SRC)/.patched
+$$($(1)_ROOT)/patch.inputs: $$(FLOW_BUILD)/final.odb
 $$($(1)_ROOT)/1_synth.v: $$($(1)_ROOT)/1_synth.inputs
 	$$($(1)_ORFS) clean_synth
 	$$(FLOW_TIME) $$($(1)_ORFS) $(FLOW_ROOT)/build/orfs/results/asap7/pinios_cpr/$(1)/1_2_yosys.v
