@@ -163,9 +163,13 @@ column-timing: final views
 # SIGN-OFF
 # The base layout is signed off through the metal revisions made on it (eco/revisions.mk). Each
 # revision's full signoff run and own checks run, and the target fails if any does.
-# SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv from the run.
+# SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv from the run, or --release.
+# The revisions' layouts and views are built first, side by side under -j; the sign-off runs then
+# go one at a time, since two together need more memory than the machine's 47 GB.
 SIGNOFF_FLAGS ?=
+SIGNOFF_INPUTS := $(foreach revision,reva revb,$(revision)-final $(revision)-views $(revision)-synth $(revision)-root)
 signoff:
+	@$(MAKE) --no-print-directory $(SIGNOFF_INPUTS)
 	@status=0; \
 	$(MAKE) --no-print-directory reva-signoff || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \

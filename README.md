@@ -173,7 +173,7 @@ Verilator, Icarus Verilog and Python 3 with pytest and numpy.
 | `make own-checks` | the own checks on the base's final database: clock tree, SLVT share, Liberty views, scan flush, spare cells, floorplan and keep-out |
 | `make spare-check-faults`, `make spare-reach`, `make spare-map` | the spare check on three faulty databases; the fix cost through the nearest spares; the spare map |
 | `make picture` | the layout pictures of the base's routed block in `runs/img` |
-| `make signoff` | the base layout and both revisions to GDS and the views, then the full `signoff run` and the own checks of revision A and then of revision B (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make -j2 signoff` | the base layout, then both revisions side by side to GDS and the views, then the full `signoff run` and the own checks of revision A and then of revision B (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make reva-src`, `make reva-synth`, `make reva-eco`, `make reva-final`, `make reva-views` | revision A (`revb-` for revision B): the patched copy in `build/reva/src`, its synthesis, the patch and route on the base's final database, GDS and views in `build/reva/layout` |
 | `make reva-test-model`, `make reva-bench`, `make reva-xcheck`, `make reva-clock-gates`, `make reva-column` | the function checks on the patched copy: model tests, bench, four-state check, clock-gate check, sixteen sites chained by ring and scan |
 | `make reva-signoff`, `make reva-own-checks`, `make reva-touched`, `make reva-compare`, `make reva-column-timing`, `make reva-picture` | the sign-off run and own checks (clock tree, SLVT share, Liberty views, scan flush, spare cells, floorplan, reset path, four-state, clock gates), the touched-endpoint table, the wire comparison with the base, two-site timing, the picture of the change |
