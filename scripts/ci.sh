@@ -23,9 +23,10 @@ step sources make reva-src revb-src
 
 # GROUPS
 # The function checks of revision A take 8 threads, the flow of the base layout 6 and the short
-# checks one, three while the clock gate check or revision B's bench builds.
+# checks one, three while the clock gate check or revision B's bench builds. The early run starts
+# after the other groups have ended, so it takes 8.
 ( step function make ci-function CORES=8 ) &
-( step place make ci-place; step early make ci-early CORES=1 ) &
+( step place make ci-place; step early make ci-early CORES=8 ) &
 ( step model make test-model; step xcheck make reva-xcheck; step gates make reva-clock-gates; \
   step revb sh -c "make revb-test-model && make revb-bench ECO_CORES=3" ) &
 wait
