@@ -9,7 +9,7 @@ failed; the locked testbench now checks ``in_ready`` at every edge at which ``rs
 
 The chip has frozen the base layers of release 1.2, so the mend is a change in metal only, made on the base's final
 database for both revisions, and the frozen RTL and flow scripts stay as they are. This record gives the change,
-its route, and the sign-off runs of both revisions on the build in which the change was made.
+its route, the sign-off runs of both revisions on the build in which the change was made, and the release build.
 
 Bench before and after
 ----------------------
@@ -174,14 +174,61 @@ Worst slack by mode and corner from the two sign-off runs (ps)::
 It renewed revision A's rows too: power 76.3224 mW (76.3221), wire 406,712 um (406,684) and the synthesized
 cells of its patched RTL 113,354 (113,464, the frozen RTL's); hold +2.876 ps as before.
 
+Release build
+-------------
+
+The runs above were made in the tree in which the change was written, over several commits. The release build is
+one ``make -j2 signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit a68795d beside the lock, with
+``build/`` linked to an empty folder. It first stopped at once: the patch's input digest read the base's final
+database before anything had built it (``sha256sum: build/pinios_cpr/final.odb: No such file``). Commit 2b86513
+makes the digest wait for that database, and a68795d lets ``make signoff`` build both revisions side by side before
+it runs the two sign-off runs one at a time.
+
+==============================  ==========================================================================
+stage                           release build
+==============================  ==========================================================================
+base, synthesis to final        2 h 47 min (global placement 1,536 s beside the two revisions' synthesis,
+                                route 3,582 s at 21.1 GB, ECO route 748 s, stopped by DRT-1231 on
+                                ``u_assembler/store[7][19]`` as before, and 1,228 s again)
+revisions, side by side         patch and trim under a minute, route of the changed nets 2,181 s (A) and
+                                2,164 s (B) at 19.1 and 18.9 GB, 0 held nets changed in either, final 392
+                                and 384 s, views 135 to 169 s a corner
+revision A, ``signoff run``     1,957 s, then its own checks
+revision B, ``signoff run``     2,026 s
+==============================  ==========================================================================
+
+The build is the development build again, bit for bit: the base's and both revisions' DEF and netlists are equal
+to those of the runs above, their SPEF equal but for the date line, and the views of both revisions equal the
+committed ones (the sign-off runs' ``rebuilt`` check compares them too).
+
+* revision A: **SIGNOFF PASS** with the release bars (31 checks; ``antenna``, ``levels`` and ``faults`` not
+  applicable), the record comparison among them (17 of 17 figures within 2% of ``runs/signoff.csv``, every one
+  equal). Every figure equals the development build's: setup +16.1 ps, hold +2.9 ps (func, FF), 6 nets routed,
+  0 cells changed, drop 0.509%, power 76.32 mW, wire 406,712 um. Own checks, run by the same make after
+  the sign-off run: clock tree (``clk`` 302.4 and 47.1 ps, ``ring_clk`` 113.0 and 10.9 ps), SLVT 0.8%, Liberty
+  0.0 ps over 1,506 arc edges, scan (8 chains, 14,425 flops, 2,244 bits each), spare check, floorplan, reset
+  path 253.9 ps, four-state (775 cycles) and clock gates (11 runs): all PASS, in 38 minutes.
+* revision B: **SIGNOFF PASS** with the release bars (31 checks, the record comparison among them, every figure
+  equal to the development build's: setup +16.1 ps, hold +3.3 ps, 131 nets routed, 0 cells changed, power 76.36
+  mW, wire 408,744 um). Its own checks did not run from the same make: to land within the session, ``make
+  revb-own-checks`` was started from the same clone beside revision B's sign-off run, and the make was stopped
+  once that run had printed its verdict. A stray stop then ended the own-check make before its clock-gate check,
+  which ``make revb-clock-gates`` ran alone afterwards. Clock tree (``clk`` 302.5 and 46.6 ps, ``ring_clk`` 113.1
+  and 10.8 ps), SLVT 0.8%, Liberty 0.0 ps, scan (8 chains, 14,437 flops, 2,251 bits each), spare check,
+  floorplan, reset path 248.1 ps, four-state (775 cycles) and clock gates (12 runs): all PASS. So the release
+  build's make itself exited with an error (terminated), and every check that it runs passed in the runs above.
+* DRC on revision A with seeds 1, 2 and 3 (``signoff run --only drc --seed N -j 2``, each with its own ``--out``,
+  on the release build beside the sign-off run): each **PASS** (3 of 3 items), 2,433 to 2,526 s. Revision B's
+  layout was not drawn with other seeds in this release.
+
 What was not run or stays open
 ------------------------------
 
-* This is not a release build. The base stages ran in this tree from an empty build folder at f1ce69d, whose base
-  inputs are those of every later commit, and the revisions' stages at 5bc419e; no clean clone ran ``make
-  signoff`` from nothing at one commit, and ``signoff run --release`` and the DRC draws with other seeds were not
-  run. Release 1.4 is signed off only when they pass.
-* Running two sign-off runs side by side needs more than this machine's 47 GB.
+* The column checks (``make reva-column-timing``, ``make revb-column-timing`` and the column simulations), the
+  touched-endpoint tables, the wire comparisons and the pictures were run on the development build only, whose
+  layouts and views the release build reproduced exactly.
+* Running two sign-off runs side by side needs more than this machine's 47 GB, so ``make signoff`` runs them one
+  at a time.
 * The ECO route of the base again stopped with DRT-1231 on ``u_assembler/store[7][19]``, and its make rule routed
   that net again (0 violations).
 * CI from clean clones with an empty ``HOME``: on ffa6f7c 8 of 8 steps passed in 2,378 s with the base build

@@ -232,3 +232,15 @@ by ``signoff run --record``.
      - 0 (router), 0 (deck, default draw)
      - 16,452
      - ``2026-12-24-release-1-4.rst``
+   * - release 1.4 release build, one ``make -j2 signoff SIGNOFF_FLAGS=--release`` in a clean clone
+     - a68795d (base RTL frozen at f1ce69d), patches in ``eco/reset`` and ``eco/hold``
+     - base and both revisions from an empty build folder, identical to the development build: revision A
+       SIGNOFF PASS with the release bars (31 passed), revision B SIGNOFF PASS with the release bars (31 passed; its own checks run beside it, see the record), every own check PASS; DRC seeds 1, 2 and 3 PASS
+       on revision A
+     - +16.1
+     - 0
+     - +2.9
+     - 0
+     - 0 (router), 0 (deck, four draws)
+     - 16,452
+     - ``2026-12-24-release-1-4.rst``

@@ -30,20 +30,22 @@ eleven runs fail, on both revisions' copies every run passes.
   (`eco/hold`, release 1.3.1's) and then this one. No cell of the base is added, removed, moved or resized, and M6 to
   M9 with V5 to V8 keep every shape. Revision A routes 6 nets, revision B 131 (release 1.3.1's 125 and these 6),
   with every other net held.
-* **Status**: both revisions gave **SIGNOFF PASS** (30 checks each) with every own check passing, on the build
-  in which the change was made (`runs/2026-12-24-release-1-4.rst`). The build from an empty folder in a clean clone
-  and the release runs have not been run yet, so release 1.4 is not yet signed off as a release (see What is closed
-  and what is open).
+* **Status**: signed off. One `make -j2 signoff SIGNOFF_FLAGS=--release` in a clean clone at commit a68795d, from
+  an empty build folder, built the base and both revisions to GDS and gave **SIGNOFF PASS** with the release bars
+  for both (31 checks each, the record comparison among them), and every own check passed (revision B's own
+  checks ran beside its sign-off run from the same clone, not after it in the same make). The DRC deck passed on
+  three more draws of revision A's windows (`runs/2026-12-24-release-1-4.rst`, section Release build).
 
 Release 1.3.1 (commit 6430a4e, tag v1.3.1, record `runs/2026-12-23-release-1-3-1.rst`) and release 1.2 (commit
 cab9741) stay buildable from their commits; their metal has the fault above.
 
 ## Targets and results
 
-Revision A's figures come from the release 1.4 build described in `runs/2026-12-24-release-1-4.rst`, in this
-checkout's tree at commit d1f72bf: its `signoff run` (S) and own checks (O), the testbench in that run (B), and the
-column checks (C): the two-site timing on the same build and the column simulation of revision A's patched RTL
-(`make reva-column`). Rows marked 1.2 were not run again on release
+Revision A's figures come from the release 1.4 release build at commit a68795d (`runs/2026-12-24-release-1-4.rst`):
+its `signoff run --release` (S) and own checks (O) and the testbench in that run (B). The column checks (C), the
+two-site timing and the column simulation of revision A's patched RTL (`make reva-column`), ran on the development
+build of the same release, whose base and revision layouts are identical to the release build's (same DEF and
+netlists). Rows marked 1.2 were not run again on release
 1.4 and come from the release 1.2 build of the same base (`runs/2026-12-22-release-1-2.rst`). Figures near the
 register files rest on their typical-only model and are estimates.
 
@@ -71,7 +73,7 @@ register files rest on their typical-only model and are estimates.
 | clock gating on idle lanes | gates shut while idle | 16 gates shut while idle and pulsing while busy in all 11 runs | O, `make reva-clock-gates` |
 | spare cells | about 1%; within about 10 um of the control logic, 20 um elsewhere | 1.3% (1,430 cells in 110 clusters, 2 used); 8.78 um and 19.04 um | O, spare check |
 | column of sixteen | ring, resets and streams work across the column | every site bit-exact with its own configuration, hop addressing, resets | C |
-| DRC, routing | no marker | 0 router markers; 0 deck violations on the default draw | S |
+| DRC, routing | no marker | 0 router markers; 0 deck violations on the default draw and on seeds 1 to 3 | S; `--only drc --seed N` |
 | mutants | 85% of 30 and 70% of 20 | 90% and 80% | S |
 | coverage | 90% of lines and branches | 99.6% and 99.4% | S |
 | power at TT on the workload | no limit | 76.32 mW | S |
@@ -96,6 +98,8 @@ or are its own:
 
 Closed, each with a passing run or check on the release 1.4 build (`runs/2026-12-24-release-1-4.rst`):
 
+* release 1.4: one `make -j2 signoff SIGNOFF_FLAGS=--release` from an empty build folder in a clean clone at
+  a68795d, **SIGNOFF PASS** for both revisions with every own check, and DRC on revision A with seeds 1 to 3;
 * the base layout, rebuilt from the frozen RTL and scripts: the specification, the design review's four rounds,
   the reference model and vectors, the flow to GDS with its ECO stage, the supply grid and spare cells, as in
   release 1.2;
@@ -112,16 +116,16 @@ Closed, each with a passing run or check on the release 1.4 build (`runs/2026-12
 
 Open items and known weaknesses:
 
-* Release 1.4 is not yet signed off as a release: the runs above are those of the build in which the change was
-  made (the base stages at f1ce69d, whose base inputs every later commit keeps, the revisions' stages at 5bc419e,
-  the sign-off runs at d1f72bf). One `make signoff` from an empty build folder in a clean clone, `signoff run
-  --release` on both revisions and the DRC draws with seeds 1 to 3 remain to be run. The figures of release 1.3.1 stand in the run record of that release.
 * `rst_n` is asynchronous: a fall less than 0.66 ns before a `clk` edge may still let a beat be accepted at that
   edge (the interface, section Sample input). The Liberty views carry no arc from `rst_n` to `in_ready`.
-* Two sign-off runs side by side overran the machine's memory; revision A's was run again alone.
+* Two sign-off runs side by side overran the machine's 47 GB, so `make signoff` runs them one at a time.
+* In the release build, revision B's own checks ran from the same clone beside its sign-off run, and the make was
+  stopped after that run's verdict, so the make's own exit status was not a pass; every check it runs passed. Its
+  sequential own checks take about 40 minutes a revision.
 * CI takes longer than its 20-minute aim: 2,852 s in its last rehearsal (0b1dd94, clean clone, empty `HOME`, no
   other run on the machine), most of it the base's flow through global placement and the early sign-off run after
-  it; 2,378 s on ffa6f7c with the base build beside it.
+  it; 2,378 s on ffa6f7c with the base build beside it. Since 7796b1f the early run takes 8 threads in place of
+  one (229 s at 4 threads against 600 s at one, on the same database); CI has not been rehearsed since.
 * The base's ECO route stops with DRT-1231 on the scan-enable pin of `u_assembler/store[7][19]`, on a net that the
   ECO does not touch. The make rule then routes that pin's net again from its guides in a new session, which gives
   0 violations; it happened on every build since release 1.2. The router raises DRT-1231 when the window that takes
