@@ -19,9 +19,7 @@ which neither change touches.
 Revisions (release 1.4)
 -----------------------
 
-Both revisions gate ``in_ready`` with the synchronised core reset, so that no beat is accepted at a ``clk`` edge at
-which ``rst_n`` is low. The register behind ``in_ready`` clears only at the edge after the reset rises, so with
-release 1.2's and release 1.3.1's metal a beat offered at the first edge with ``rst_n`` low is taken and lost. The
+Both revisions gate ``in_ready`` with the synchronised core reset, so that ``in_ready`` falls with ``rst_n``. The
 Pinios-CPR interface, section Sample input, gives how long after a fall of ``rst_n`` the port is low.
 
 Revision B also adds the adaptation hold (``hold``, bit 5 of ``CONTROL``). Firmware sets it during link bring-up

@@ -228,9 +228,9 @@ ring reset alone           ``ring_out_valid`` falls at the first ``ring_clk`` ed
 both                       as each alone; the core waits for the ring's first transfer before accepting samples.
 =========================  ========================================================================================
 
-No port accepts a transfer while the logic behind it is in reset: ``in_ready`` is low during a core reset and the
-ring drops its input during a ring reset and after it, as given under Ring. A beat offered in the first cycle after
-``rst_n`` rises is held by the sender until ``in_ready`` rises, and is then accepted once.
+``in_ready`` falls with ``rst_n``, as given under Sample input, and the ring drops its input during a ring reset and
+after it, as given under Ring. A beat offered in the first cycle after ``rst_n`` rises is held by the sender until
+``in_ready`` rises, and is then accepted once.
 
 In revision B each reset acts on ``hold`` as on every other field of the configuration:
 

@@ -23,8 +23,7 @@ Every run checks that
 * no block leaves before block ``n + 4`` has been accepted in full;
 * ``ring_out_valid`` is low during a ring reset.
 
-The testbench runs on each revision's patched copy of the sources (``make reva-bench``, ``make revb-bench``). On the
-base RTL, which has no reset gate on ``in_ready``, ten of the eleven runs fail the first of these checks.
+The testbench runs on each revision's patched copy of the sources (``make reva-bench``, ``make revb-bench``).
 
 The delay buffer's own assertions (no read and write of one address in a cycle, no word read after it was
 overwritten, blocks read in the order written) are in the RTL and are active in every run.

@@ -16,14 +16,12 @@ signoff` builds the base layout from the frozen RTL and both revisions on it.
 
 ## Release 1.4
 
-Release 1.4 mends one fault in both revisions: at the first `clk` edge after `rst_n` fell, `in_ready` was still high,
-so a beat offered there was accepted while the assembler was in reset, and lost. The register behind `in_ready`
-clears only at the edge after the synchronised reset rises. The port is now the AND of that register and the
-inverted synchronised reset, which asserts with the pin, so `in_ready` falls with `rst_n` (within 254 ps at SS) and
-is low at every edge at which `rst_n` is low. The locked testbench checks exactly that; on the base RTL ten of its
-eleven runs fail, on both revisions' copies every run passes.
+In release 1.4 both revisions gate `in_ready` with the synchronised core reset. The register behind `in_ready`
+clears only at the edge after the synchronised reset rises; the port is the AND of that register and the inverted
+synchronised reset, which asserts with the pin, so `in_ready` falls with `rst_n`, within 254 ps at SS (the
+interface, section Sample input). The locked testbench's reset checks pass in every run on both revisions' copies.
 
-* **Metal only, on the base**: the frozen RTL and flow scripts stay as they are and rebuild the base layout. The mend
+* **Metal only, on the base**: the frozen RTL and flow scripts stay as they are and rebuild the base layout. The gate
   is a change of its own (`eco/reset`): an RTL patch that make applies to each revision's copy, and two spares of
   cluster 021, an INVx1 and a NOR2x1 beside the reset synchroniser, that drive the port cell of `in_ready`
   (`eco/reset/gates.tcl`). Revision A is the base with this change, revision B the base with the hold change
@@ -37,7 +35,7 @@ eleven runs fail, on both revisions' copies every run passes.
   three more draws of revision A's windows (`runs/2026-12-24-release-1-4.rst`, section Release build).
 
 Release 1.3.1 (commit 6430a4e, tag v1.3.1, record `runs/2026-12-23-release-1-3-1.rst`) and release 1.2 (commit
-cab9741) stay buildable from their commits; their metal has the fault above.
+cab9741) stay buildable from their commits; their metal has no reset gate on `in_ready`.
 
 ## Targets and results
 
@@ -53,7 +51,7 @@ register files rest on their typical-only model and are estimates.
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps | setup +16.1 ps worst over both modes and all corners, TNS 0 | S |
 | hold, all modes and corners | no violation | +2.9 ps worst (func, FF, `ring_in_data[1]` into the ring's packet address, with the -60 ps neighbour allowance) | S |
-| no beat accepted at a `clk` edge with `rst_n` low | every edge with `rst_n` low | `in_ready` low at every such edge in all 11 runs; `rst_n` to `in_ready` 253.9 ps at SS against 488.9 ps | B; O, reset path |
+| no beat accepted at a `clk` edge after `rst_n` falls | every `clk` edge at least 0.66 ns after `rst_n` falls | `in_ready` low at every edge with `rst_n` low in all 11 runs of the RTL; `rst_n` to `in_ready` 253.9 ps at SS against 488.9 ps | B; O, reset path |
 | throughput per lane | at least 0.75 samples a cycle | 0.75 | B, run `workload` |
 | latency, sample in to corrected sample out | at most 384 cycles, equal for every sample | 338, equal in every phase of the rate pattern | B, runs `workload`, `rate_phases` |
 | starting utilization | 54% | 53.5% for the frozen RTL in the frozen outline | floorplan at RTL freeze |
@@ -104,8 +102,8 @@ Closed, each with a passing run or check on the release 1.4 build (`runs/2026-12
   the reference model and vectors, the flow to GDS with its ECO stage, the supply grid and spare cells, as in
   release 1.2;
 * the reset gate's function: the locked testbench's check of `in_ready` at every edge with `rst_n` low passes in
-  every run on both revisions' patched copies (and fails ten of eleven on the base RTL), with coverage, mutants,
-  the four-state and clock-gate checks and the sixteen-site column on each copy;
+  every run on both revisions' patched copies, with coverage, mutants, the four-state and clock-gate checks and the
+  sixteen-site column on each copy;
 * revision A's layout: **SIGNOFF PASS** (30 checks); the frozen base layers, pins, pin order, outline and M6 to M9 with V5 to V8,
   0 cells added, removed, moved or resized, 6 nets routed, equivalence with the resynthesized patched RTL, and every
   own check (clock tree, SLVT, Liberty, scan, spares, floorplan, the reset path at 253.9 ps, four-state, clock
