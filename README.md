@@ -120,10 +120,10 @@ Open items and known weaknesses:
 * In the release build, revision B's own checks ran from the same clone beside its sign-off run, and the make was
   stopped after that run's verdict, so the make's own exit status was not a pass; every check it runs passed. Its
   sequential own checks take about 40 minutes a revision.
-* CI takes longer than its 20-minute aim: 2,852 s in its last rehearsal (0b1dd94, clean clone, empty `HOME`, no
-  other run on the machine), most of it the base's flow through global placement and the early sign-off run after
-  it; 2,378 s on ffa6f7c with the base build beside it. Since 7796b1f the early run takes 8 threads in place of
-  one (229 s at 4 threads against 600 s at one, on the same database); CI has not been rehearsed since.
+* CI takes longer than its 20-minute aim: 2,877 s in its last rehearsal (577587f, clean clone, empty `HOME`, no
+  other run on the machine), of which the base's flow through global placement took 2,670 s (synthesis beside the
+  function groups, the supply grid, then global placement alone 1,605 s) and the early sign-off run at 8 threads
+  204 s. CI on 9a97cc2 passed in 2,358 s.
 * The base's ECO route stops with DRT-1231 on the scan-enable pin of `u_assembler/store[7][19]`, on a net that the
   ECO does not touch. The make rule then routes that pin's net again from its guides in a new session, which gives
   0 violations; it happened on every build since release 1.2. The router raises DRT-1231 when the window that takes
